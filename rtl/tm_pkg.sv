@@ -54,7 +54,7 @@ package tm_pkg;
   localparam logic [11:0] REG_TABLE_DATA_HI = 12'h018;
   localparam logic [11:0] REG_TABLE_CMD = 12'h01C;
 
-  localparam logic [3:0] TICK_SHIFT_RESET = 4'd4;
+  localparam logic [3:0] TICK_SHIFT_RESET = 4'd0;
   localparam logic [3:0] TICK_SHIFT_MAX = 4'd10;
   localparam logic [13:0] REFRESH_PERIOD_RESET = 14'h3FFF;
 
