@@ -1,0 +1,200 @@
+Carson-TM plan
+==============
+
+Carson-TM is the hierarchical scheduler and shaper of one traffic direction of an access-network processor. The buffer manager offers one dequeue candidate per cycle, and the cluster answers each with grant or defer, in request order. A candidate is granted when its queue, its subscriber group and its port all have tokens and deficit for its length. The cluster serves 2,048 queues, 1,024 groups and 64 ports.
+
+The design is built in ASAP7 for 850 MHz (1176 ps) at SS, 0.63 V and 100 C. The top level ``cluster`` (module ``tm_cluster``) holds four instances of one hardened engine ``engine`` (module ``tm_engine``) around a spine of its own logic (module ``tm_spine``). What you see at the ports and registers is specified in the interface document. This page gives the structure, the floorplan, the clocking and the budgets derived from them.
+
+Levels and units
+----------------
+
+=============  ===========  =================================================================
+Instance       Module       Contents
+=============  ===========  =================================================================
+u_spine        tm_spine     Input register, steering, four dispatch queues, phase slots,
+                            request registers, south stations, reorder buffer, output
+                            register, APB slave and handshake, control registers, time base,
+                            refresh walkers, reset synchronizers, clock gates
+u_engine_nw    tm_engine    Engine for port[5:4] = 0, placed R0
+u_engine_ne    tm_engine    Engine for port[5:4] = 1, placed MY
+u_engine_sw    tm_engine    Engine for port[5:4] = 2, placed MX
+u_engine_se    tm_engine    Engine for port[5:4] = 3, placed R180
+=============  ===========  =================================================================
+
+Engine
+~~~~~~
+
+Each engine holds 512 queues, 256 groups and 16 ports in eight fakeram_256x64 banks, split by level so that one candidate reads six different banks in one cycle.
+
+==========  ===========================  ===========================
+Bank        Contents                     Index
+==========  ===========================  ===========================
+QS0, QS1    Queue state                  queue[8:0], bank by queue[8]
+QC0, QC1    Queue configuration          queue[8:0], bank by queue[8]
+GS, GC      Group state, configuration   group[7:0]
+PS, PC      Port state, configuration    port[3:0]
+==========  ===========================  ===========================
+
+An operation passes through nine stages. It takes one of THREADS contexts (4, the planned value, within the allowed 4 to 6) from E0 until its response leaves in E7.
+
+=====  =======================================================================================
+Stage  Work
+=====  =======================================================================================
+E0     Request register; context allocated; ready count loaded
+E1     Bank reads issued, state and configuration at each level
+E2     Read data captured into the context
+E3     Thread select; elapsed = tick − last, with last from the newest in-flight operation on
+       the node, else the read-modify-write cache, else the bank word
+E4     Refill multiply, first half (rate × elapsed)
+E5     Refill multiply, second half; cache lookup
+E6     Operand select, add refill, cap at burst, check, charge; result written to the cache
+E7     Response register and write-data registers
+E8     State write-back to three banks
+=====  =======================================================================================
+
+A context's ready count is loaded with its outstanding bank reads plus the older unissued contexts that share one of its nodes. The thread select issues the oldest context whose count is zero, one per cycle, which is the release rule of the Thread Synchronization Unit in G. Matheou, *Architectural and Software Support for Data-Driven Execution on Multi-Core Processors*, doctoral dissertation, University of Cyprus, 2017 (section 3.2.2.3, "Handling Ready Count (RC) values"). Because operations enter at least two cycles apart and the oldest context is never blocked, every context issues in its own E3 cycle, so the select never adds latency.
+
+Reads fall in E1 and write-backs in E8, seven cycles apart. Operations start an even number of cycles apart, so a read and a write never meet on a single-port bank. The E6 update of one operation is in the cache before the next operation looks its node up in E5, because operations are at least two cycles apart.
+
+The read-modify-write cache has 16 entries of node and state word, written through in E6. A hit updates its entry and makes it the newest; a miss replaces the least recently written entry. An update needs its entry only until its write-back three cycles later, which spans at most three later operations and nine entries, so 16 entries leave margin.
+
+The E6 update must close in one cycle. The charged and the uncharged results are computed side by side from the capped tokens and selected by the grant, so the path is one 41-bit add, one 41-bit compare with burst, the length compares and a 2:1 select.
+
+Spine
+~~~~~
+
+The input register takes a candidate when cand_valid and cand_ready are high, together with now_tick of that cycle. The steering stage allocates a reorder-buffer entry and writes the candidate into its engine's four-entry dispatch queue, or straight into the request register when the queue is empty. A misrouted candidate gets its error result in the reorder buffer at once.
+
+A free-running phase bit lets the spine start engine operations only in even cycles, and an engine receives at most one candidate every four cycles. A refresh takes an even slot that no waiting candidate of that engine can use. A table command waits until its engine is empty and holds that engine's candidates meanwhile. The reorder buffer has 32 entries with results in flops and releases its head exactly LAT cycles after acceptance, or when a later result arrives. Results leave through a two-entry output register, so res_ready is registered.
+
+The APB slave keeps TABLE_ADDR and TABLE_DATA in the pclk domain and reaches TICK_SHIFT, REFRESH_PERIOD and the table commands through a four-phase request and acknowledge handshake. Control fields used by the clk domain are clk-domain registers, so a pclk reset leaves them unchanged.
+
+Latency
+-------
+
+Counting the handshake cycle as 0, a north candidate moves as follows.
+
+=====  ==========================================================
+Cycle  Where
+=====  ==========================================================
+1      Input register
+2      Request register (3 after a phase wait)
+3–10   Engine E0 to E7
+11     Spine response register beside the reorder buffer
+12     Reorder buffer
+13     Output register, res_valid
+=====  ==========================================================
+
+A south candidate passes one station each way, so res_valid rises in cycle 15, or 16 after a phase wait. LAT is therefore 16 for every candidate, two cycles inside the limit of 18, and earlier results wait in the reorder buffer. The cluster accepts one candidate per cycle and each engine one per four cycles, so with ports rotating over the engines the rate is 1,000 candidates per 1,000 cycles.
+
+Clocks and modes
+----------------
+
+=====  =====  =========================  ==================
+Clock  Port   Period                     Used by
+=====  =====  =========================  ==================
+clk    clk    1176 ps (850 MHz)          Spine and engines
+pclk   pclk   10 ns, asynchronous to clk  APB slave
+=====  =====  =========================  ==================
+
+In mode ``func`` both clocks run as above, and scan_en and test_mode are 0. In mode ``shift`` scan_en and test_mode are 1, and both clocks run at 10 ns. Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock in both modes.
+
+clk enters at the north end of the spine. The time base, the refresh walkers, the reset synchronizers, the registered reset copy sent to each engine and the clk side of the handshake are on the ungated tree. A root clock gate at the spine's clk input is enabled while a candidate is offered or anything is in flight, by a synchronized APB request, by a pending refresh and by the clk reset. Each engine has its own root gate, enabled by req_valid, its busy state and its reset. The pclk domain's gate closes while APB is quiet and presetn is released. Register banks with a common enable have leaf gates. Every gate is an ICG cell behind the wrapper tm_clock_gate, with its test pin on test_mode.
+
+The top tree balances each engine's clk pin against the spine's registers using the insertion delay of the engine's timing view. Skew over every clk sink of both levels is held to 100 ps, measured flat.
+
+Resets
+------
+
+rst_n and presetn are each synchronized in their own domain, and all other flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Each domain's synchronized reset is part of every root-gate enable in that domain, so a reset acts while the cluster is idle. After a clk reset the walkers make one restamp pass, which sets every node's last to the tick 0 without refilling, before cand_ready rises.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is drawn for the north-west position, with every pin on its east edge, facing the spine. The outline is sized at 54% starting utilization, counted as synthesized standard-cell area plus the SRAM area over the core, with the aspect ratio 1:1.3 (width to height).
+
+=====================================  ==========================
+Item                                   Planned
+=====================================  ==========================
+SRAM area, 8 × 16.72 × 42.0 µm         5,618 µm²
+Standard-cell area (22,000 cells)      about 2,700 µm²
+Core area at 54%                       15,400 µm²
+Core, width × height                   109 × 142 µm
+=====================================  ==========================
+
+The first synthesis sets the real figure, and the floorplan script computes the outline from it. Four banks lie in a band along the north edge (QS0, QS1, QC0, QC1) and four along the south edge (GS, GC, PS, PC). Each bank is mirrored so that its pins, which the macro has on one edge, face east, with channels of about 8 µm between banks for their address and data registers. The contexts, the cache and the three update units fill the middle band, the queue unit toward the north band and the group and port units toward the south band. The request and response registers sit at the east edge. The engine routes on M1 to M6, and its supply pins are M6 straps.
+
+Cluster
+~~~~~~~
+
+The cluster places NW at R0, NE at MY, SW at MX and SE at R180. Because the engine abstract is used in all four orientations, the south pair sees the pin order of the north pair reversed. A plain channel of 4 µm separates the north and south engines (the limit is 12 µm), and a spine about 24 µm wide separates the two columns.
+
+=========================================  ======================
+Item                                       Planned
+=========================================  ======================
+Die width, 2 × 109 + 24 + margins          about 250 µm
+Die height, 2 × 142 + 4 + margins          about 290 µm
+South links on M5 and M7                   about 430 wires
+Tracks across 24 µm on M5 and M7           about 875
+=========================================  ======================
+
+From north to south the spine holds the candidate and result registers with their pins, the steering stage, the reorder buffer and response registers, the north request registers beside the north engines' pins, the south stations beside the south engines' pins, and the APB slave, synchronizers and scan pins. The top routes to M7. M8 and M9 carry the top grid, with M7 straps over the engines reaching their M6 pins.
+
+Budgets
+-------
+
+Cluster ports
+~~~~~~~~~~~~~
+
+The candidate and result links have 470 ps of input delay and 530 ps of output delay, and APB has 4.0 ns each way on pclk. All are counted from the mean clock arrival at the registers. An input budget of 470 ps leaves 1176 − 470 − 35 = 671 ps for the wire from the north pins to the input register and its setup. An output budget of 530 ps leaves 611 ps for clock-to-output and the wire to the pins.
+
+Engine ports
+~~~~~~~~~~~~
+
+Every engine port is registered on both sides, so each side of the boundary gets a share of one cycle. On the spine side a request register sits beside the north engines' pins and a station register beside the south engines' pins. The engine budgets therefore allow for a register's clock-to-output (about 60 ps at SS), a short wire and a buffer on the spine side, and for the skew between the spine's and the engine's clock trees, which are built separately.
+
+=================================  ========
+Item                               ps
+=================================  ========
+Period                             1176
+Setup uncertainty                  35
+Allowance for skew between trees   50
+Engine input delay                 650
+Engine output delay                650
+Left inside the engine, each way   441
+=================================  ========
+
+The flat timing run across both levels checks these shares against the placed spine.
+
+Power and IR drop
+-----------------
+
+=================================  ============================
+Item                               Estimate
+=================================  ============================
+SRAMs, 32 × 2.5 mW                 80 mW
+Standard cells at full load        about 14 mW
+Total                              about 95 mW
+Density over the die               about 1.3 W/mm²
+Density inside an engine           about 1.5 W/mm²
+=================================  ============================
+
+The SRAM figure is an estimate, because the macro's view is typical only. The static drop budget of 3% per rail is shared between the levels because their drops add: 2.5% for the cluster and 0.5% inside an engine, whose own drop from its M6 pins is expected near 0.2%. The top's sources are the bumps of the chip above, modelled as the M9 strap segments under each bump pad, on a 50 µm pitch per rail.
+
+Idle power
+~~~~~~~~~~
+
+At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in SLVT. Flops and clock buffers are therefore RVT, LVT and SLVT go only on paths that need them, and SLVT stays near 10% of cells against the limit of 25%. With about 14 mW of standard-cell power at full load, leakage is then near 0.9 mW, about 6% of full load. When the cluster is idle, the root gates stop the spine and engine trees, and only the time base, the walkers and the synchronizers keep toggling. Refresh passes of all engines run together as one burst. At the operating TICK_SHIFT of 10, one pass of about 1,030 cycles runs every 2^14 ticks (about 19.7 ms), so refresh adds little, and idle power is expected near 7% of full load against the limit of 15%.
+
+Test
+----
+
+Every flop is scanned. Each engine has four chains, and the spine has four, three on clk and one on pclk, giving scan_in[19:0] and scan_out[19:0]. Flops are swapped to SDFH cells after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+A reference model in SystemVerilog computes every result from the same table contents and candidate order. The top testbench checks every result against it, covers each reset alone in mid-traffic and an access in the first cycle after each reset, and runs a sustained workload with port[5:4] rotating over the four engines, which reports the rate and the latency. Two Murphi models check the protocols: the engine's read-modify-write pipeline cycle by cycle, and the messages between spine, engines, reorder buffer and the APB handshake under both resets.
