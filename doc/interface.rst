@@ -95,7 +95,7 @@ A candidate of length L with tick t is processed at each of its three nodes as f
 #. Refill and cap: capped = min(tokens + rate × elapsed, burst × 4096).
 #. The level passes when capped ≥ L × 4096 and deficit ≥ L.
 #. If all three levels pass, the candidate is granted, and at every level tokens = capped − L × 4096 and deficit = deficit − L.
-#. Otherwise nothing is charged. At every level tokens = capped, and a level whose deficit was below L gains its quantum, saturating at 2^18 − 1.
+#. Otherwise nothing is charged. At every level tokens = capped, and a level whose deficit was below L gains its quantum. Because that deficit is below L, and L and quantum are below 2^16, the sum stays below 2^17 and never overflows the field.
 
 token_short and deficit_short report, for each level, whether capped was below L × 4096 and whether deficit was below L. A length of 0 always passes and charges nothing, but it still refills and writes last, so a zero-length candidate is a way to set a node's last to a known tick.
 
@@ -214,9 +214,10 @@ clk                 in         Main clock
 rst_n               in         Registered copy of the synchronized clk reset, active low
 req_valid           in         An operation is presented
 req_op              in [1:0]   0 candidate, 1 refresh, 2 table read, 3 table write
-req_queue           in [8:0]   Queue index; for a refresh the walker index
-req_group           in [7:0]   Group index
-req_port            in [3:0]   Port index
+req_queue           in [8:0]   Queue index. On a refresh, the walker index i, from which
+                               the engine takes group i mod 256 and port i mod 16
+req_group           in [7:0]   Group index, not used on a refresh
+req_port            in [3:0]   Port index, not used on a refresh
 req_length          in [15:0]  Candidate length in bytes
 req_rob             in [4:0]   Reorder-buffer entry, returned unchanged
 req_table           in [2:0]   Table code for table operations. On a refresh, bit 0 set

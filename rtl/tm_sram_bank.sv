@@ -1,0 +1,48 @@
+// Node table bank
+
+module tm_sram_bank #(
+  parameter int ADDRESS_BITS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        read,
+  input  logic        write,
+  input  logic [ADDRESS_BITS-1:0] address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic       enable_q;
+  logic       write_q;
+  logic [ADDRESS_BITS-1:0] address_q;
+
+  // Register the access beside the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= read | write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_q <= write;
+    address_q <= address;
+  end
+
+  // write_data is not registered here. The caller must hold it for the cycle
+  // after the write request, when the macro samples it.
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (8'(address_q)),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+  // One port only
+  assert property (@(posedge clk) disable iff (!rst_n) !(read && write))
+    else $error("read and write requested in one cycle");
+
+endmodule
