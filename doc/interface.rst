@@ -177,8 +177,9 @@ A table command and candidates of the same engine  Candidates dispatched to the 
                                                    first, and those still waiting come after it. Because APB is
                                                    asynchronous, which candidates fall on which side is free within a
                                                    few cycles. Each candidate's result is that of one such order.
-A table write of a state word, then a candidate    The candidate refills from the write's tick. A candidate that waited
-                                                   behind the write has an older tick, so its elapsed time is 0.
+A table write of a state word, then a candidate    The candidate refills from the write's tick. The write took the tick of
+                                                   the oldest candidate waiting for its engine, so a candidate that waited
+                                                   behind it has the same tick or a later one.
 A table read of a node with updates in flight      Cannot happen: the command waits until the engine is empty. The read
                                                    returns the word as the last operation left it.
 TICK_SHIFT written while candidates flow           The new value applies from a cycle that the handshake decides. Ticks

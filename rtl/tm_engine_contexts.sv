@@ -341,11 +341,11 @@ module tm_engine_contexts
   end
 
   // A context is free for every operation, counting the one leaving E7
-  assert property (@(posedge clk) disable iff (!rst_n) e0_valid |-> |free)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) e0_valid |-> |free)
     else $error("no free context in E0");
 
   // Each operation issues in the cycle after its words arrive
-  assert property (@(posedge clk) disable iff (!rst_n) e2_valid |=> e3_context == $past(e2_context))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) e2_valid |=> e3_context == $past(e2_context))
     else $error("operation did not issue in E3");
 
 endmodule

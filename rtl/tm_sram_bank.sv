@@ -42,7 +42,7 @@ module tm_sram_bank #(
   );
 
   // One port only
-  assert property (@(posedge clk) disable iff (!rst_n) !(read && write))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && write))
     else $error("read and write requested in one cycle");
 
 endmodule
