@@ -35,7 +35,7 @@ GS, GC      Group state, configuration   group[7:0]
 PS, PC      Port state, configuration    port[3:0]
 ==========  ===========================  ===========================
 
-An operation passes through nine stages. It takes one of THREADS contexts (4, the planned value, within the allowed 4 to 6) from E0 until its response leaves in E7.
+An operation passes through nine stages. It takes one of THREADS contexts from E0 until its response leaves in E7. THREADS is 6: the first synthesis gave 18,701 cells at 4, 19,440 at 5 and 20,992 at 6, and 6 comes nearest the estimate of 22,000 cells per engine.
 
 =====  =======================================================================================
 Stage  Work
@@ -162,12 +162,12 @@ Item                               ps
 Period                             1176
 Setup uncertainty                  35
 Allowance for skew between trees   50
-Engine input delay                 650
-Engine output delay                650
+Spine share, each way              650
+Engine port delay in the SDC       700
 Left inside the engine, each way   441
 =================================  ========
 
-The flat timing run across both levels checks these shares against the placed spine.
+The engine's SDC carries 700 ps of input and output delay, the spine's share plus the skew allowance. The flat timing run across both levels checks these shares against the placed spine.
 
 Power and IR drop
 -----------------

@@ -100,6 +100,7 @@ module tm_engine_contexts
   logic [THREADS-1:0] busy_next;
   logic [THREADS-1:0] issued_next;
   logic [3:0]         count_next  [THREADS];
+  logic [3:0]         count_kept  [THREADS];
   logic [THREADS-1:0] elders_next [THREADS];
   logic [THREADS-1:0] ready_next;
   logic [THREADS-1:0] select_next;
@@ -130,16 +131,20 @@ module tm_engine_contexts
     for (int c = 0; c < THREADS; c++) begin
       busy_next[c] = alloc[c] | (busy[c] & ~e7_context[c]);
       issued_next[c] = ~alloc[c] & (issued[c] | e3_context[c]);
+      count_kept[c] = ready_count[c]
+                    - (e2_context[c] ? 4'(e2_reads) : 4'd0)
+                    - 4'(|(waits_on[c] & e3_context));
       if (alloc[c]) begin
         count_next[c] = 4'(e0_reads) + dependencies;
         elders_next[c] = busy & ~e7_context;
       end else begin
-        count_next[c] = ready_count[c]
-                      - (e2_context[c] ? 4'(e2_reads) : 4'd0)
-                      - 4'(|(waits_on[c] & e3_context));
+        count_next[c] = count_kept[c];
         elders_next[c] = elders[c] & ~alloc;
       end
-      ready_next[c] = busy_next[c] & ~issued_next[c] & (count_next[c] == 4'd0);
+
+      // Keep a context that is allocated now out of the select: it always has
+      // a read outstanding, and this keeps the E0 compare off the select path
+      ready_next[c] = busy[c] & ~e7_context[c] & ~issued_next[c] & ~alloc[c] & (count_kept[c] == 4'd0);
     end
   end
 

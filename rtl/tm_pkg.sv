@@ -3,7 +3,7 @@
 package tm_pkg;
 
   // Sizing
-  localparam int THREADS = 4;
+  localparam int THREADS = 6;
   localparam int LAT = 16;
   localparam int ROB_DEPTH = 32;
   localparam int DISPATCH_DEPTH = 4;
