@@ -1,0 +1,36 @@
+{
+  "top": "tm_cluster",
+  "files": [
+    "rtl/tm_pkg.sv",
+    "rtl/tm_sync.sv",
+    "rtl/tm_clock_gate.sv",
+    "rtl/tm_sram_bank.sv",
+    "rtl/tm_engine*.sv",
+    "rtl/tm_spine*.sv",
+    "rtl/tm_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "tb_cluster",
+    "files": ["tb/tm_ref_model.sv", "tb/tb_cluster.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tm_ref_model.sv",
+  "macros": ["fakeram_256x64", "tm_engine"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/cluster_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
