@@ -1,0 +1,190 @@
+# Synthesis and layout of one level
+
+LEVEL ?= engine
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_EFFORT ?= medium
+BLACKBOXES ?=
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(ROOT)/build/$(LEVEL)
+CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+FUNC_SDC ?= $(ROOT)/constraints/$(LEVEL)_func.sdc
+
+# Take the level's RTL from its design description, in the order given
+DESIGN_JSON ?= $(firstword $(wildcard $(ROOT)/designs/$(LEVEL).json) $(ROOT)/design.json)
+ifeq ($(origin RTL),undefined)
+RTL := $(foreach file,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(sort $(wildcard $(ROOT)/$(file))))
+endif
+STAMPS := $(BUILD)/stamps
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Read the level's settings as the stock flow resolves them
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base
+FLOORPLAN_HOOKS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL \
+  PRE_TAPCELL_TCL TAPCELL_TCL POST_TAPCELL_TCL PRE_PDN_TCL PDN_TCL POST_PDN_TCL
+PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL \
+  PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+CONFIG_VARS := DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
+  LEVEL_DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_SCRIPTS \
+  $(FLOORPLAN_HOOKS) $(PLACE_HOOKS)
+
+$(BUILD)/config.mk: $(CONFIG) $(ROOT)/tools/flow.mk
+	@mkdir -p $(@D)
+	MAKEFLAGS= $(ORFS) -s $(addprefix print-,$(CONFIG_VARS)) \
+	  | sed -e 's/^\([A-Z_]*\): */CONFIG_\1 := /' > $@.new
+	mv $@.new $@
+
+include $(BUILD)/config.mk
+
+RESULTS := $(CONFIG_RESULTS_DIR)
+NETLIST := $(BUILD)/synth/$(CONFIG_DESIGN_NAME).v
+PLACED_DEF := $(BUILD)/placed.def
+PLACED_VERILOG := $(BUILD)/placed.v
+FUNCTIONAL_VERILOG := $(BUILD)/placed_functional.v
+IMAGE := $(BUILD)/placed.png
+LEFS := $(CONFIG_TECH_LEF) $(CONFIG_SC_LEF) $(CONFIG_ADDITIONAL_LEFS)
+
+# The stock flow runs every step in laypnr from this netlist. Make is told
+# that the stock synthesis outputs are current, or it would start over.
+ORFS_RUN = $(ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) LEVEL_SDC=$(FUNC_SDC) \
+  DONT_USE_CELLS='$$(LEVEL_DONT_USE_CELLS)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place def image equiv check-floorplan clean FORCE
+synth: $(NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(BUILD)/placed.checked
+def: $(PLACED_DEF)
+image: $(IMAGE)
+equiv: $(BUILD)/equiv/passed
+
+# Note each stage's inputs by content, so that a stage reruns when they
+# change and not when a file is only touched
+define note_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+hooks = $(filter-out %/noop.tcl,$(foreach name,$(1),$(CONFIG_$(name))))
+
+$(STAMPS)/synth: FORCE
+	$(call note_inputs,$(SYNTH_EFFORT) $(notdir $(RTL)) $(BLACKBOXES) $(CONFIG_SLOW_LIB_FILES) $(CONFIG_LEVEL_DONT_USE_CELLS), \
+	  $(RTL) $(FUNC_SDC) $(ROOT)/tools/synth.tcl)
+
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call note_inputs,$(FUNC_SDC),$(NETLIST) $(CONFIG) $(FUNC_SDC) \
+	  $(call hooks,$(FLOORPLAN_HOOKS)))
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call note_inputs,place,$(STAMPS)/floorplan $(call hooks,$(PLACE_HOOKS)))
+
+# Synthesis at the slow corner
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(CONFIG_DESIGN_NAME) \
+	SYNTH_SOURCES="$(RTL)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(CONFIG_SLOW_LIB_FILES)" \
+	SYNTH_LEFS="$(LEFS)" \
+	SYNTH_DONT_USE="$(CONFIG_LEVEL_DONT_USE_CELLS) SDF*" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_STAGES=$(BUILD)/synth/stages \
+	SYNTH_REPORTS=$(BUILD)/synth/reports \
+	SYNTH_NETLIST=$@.new \
+	$(GATESYN) --run-record $(BUILD)/synth/run.json $(ROOT)/tools/synth.tcl \
+	  2>&1 | tee $(BUILD)/synth/synth.log
+	mv $@.new $@
+
+# Floorplan, banks, pins, scan swap, taps and grid
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS_RUN) do-1_synth do-floorplan
+
+# Placement and scan stitching
+$(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
+	$(ORFS_RUN) do-place
+
+# Placed DEF for the open tools, and netlists for the equivalence check
+$(PLACED_DEF) $(PLACED_VERILOG) $(FUNCTIONAL_VERILOG) &: $(RESULTS)/3_place.odb
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/write_def.tcl \
+	  RUN_LOG_NAME_STEM=3_write_def PLACED_DEF=$(PLACED_DEF).new \
+	  PLACED_VERILOG=$(PLACED_VERILOG) FUNCTIONAL_VERILOG=$(FUNCTIONAL_VERILOG)
+	mv $(PLACED_DEF).new $(PLACED_DEF)
+
+# Placed timing and checks, which fail on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply pin
+$(BUILD)/placed.checked: $(PLACED_DEF) $(CONFIG_FLOW_SCRIPTS)/report_placed.tcl
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_report_placed
+	@if grep -E "WARNING STA-[0-9]+.*(not found|does nothing)" $(CONFIG_LOG_DIR)/3_report_placed.log; then \
+	  echo "placed: FAIL constraints that match nothing"; exit 1; fi
+	touch $@
+
+# Picture of the placed level
+$(IMAGE): $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ \
+	  $(OPENROAD) -no_init -exit $(CONFIG_FLOW_SCRIPTS)/save_image.tcl
+
+# Equivalence of the placed netlist with the RTL, in functional mode: scan_en
+# is held at 0 and the scan outputs, which the RTL ties low, are left out of
+# both. eqcheck refuses inputs in its own folder and paths through a link,
+# so it runs in the real folder with its inputs one folder below.
+EQUIV := $(shell realpath -m $(BUILD))/equiv
+$(BUILD)/equiv/passed: $(FUNCTIONAL_VERILOG) $(NETLIST)
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	$(GATESYN) ref --top $(CONFIG_DESIGN_NAME) $(addprefix --lib ,$(CONFIG_SLOW_LIB_FILES)) \
+	  $(addprefix --blackbox ,$(BLACKBOXES)) --remove-port scan_out --ignore-assertions \
+	  --findings $(EQUIV)/in/ref.findings -o $(EQUIV)/in/ref.v $(RTL)
+	cp $(FUNCTIONAL_VERILOG) $(EQUIV)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(CONFIG_DESIGN_NAME)"; \
+	  echo "verilog_design2_top: $(CONFIG_DESIGN_NAME)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(CONFIG_SLOW_LIB_FILES),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV)/job.yaml
+	cd $(EQUIV) && $(EQCHECK) --config job.yaml 2>&1 | tee $(EQUIV)/eqcheck.out
+	touch $@
+
+# Floorplan and scan targets of the placed level
+CHECK_DEF ?= $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF)
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(CONFIG) \
+	CHECK_CELL_AREA=$$(awk '/^cell_area_um2/ {print $$2}' $(CONFIG_REPORTS_DIR)/floorplan_area.txt) \
+	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+# Rules that only one level needs
+-include $(ROOT)/tools/$(LEVEL).mk
