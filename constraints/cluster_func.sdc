@@ -80,6 +80,10 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[19]}]
 
 # Resets
 set resets [get_ports {rst_n presetn}]
+# Give each reset a start point on its own clock, so that the bound below
+# times its wire and the first synchronizer stage is not left unconstrained
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 # Bound the asynchronous resets to one clk period on their way to the
 # synchronizers
 set_max_delay -ignore_clock_latency 1176 -from $resets
