@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of a level's flow that decided something. Setup and hold are worst slacks at the slow and the fast corner in mode func, with ideal clocks before the clock tree. A record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Record
+   * - E1
+     - 73ab659
+     - engine, THREADS 4
+     - synthesis
+     - −83 (estimate)
+     - −2,056
+     - n/a
+     - n/a
+     - n/a
+     - 2,902
+     - engine_threads.rst
+   * - E2
+     - 73ab659 + THREADS 6
+     - engine
+     - synthesis
+     - −112 (estimate)
+     - −4,106
+     - n/a
+     - n/a
+     - n/a
+     - 3,285
+     - engine_threads.rst
+   * - E3
+     - f01b581
+     - engine
+     - synthesis
+     - −65 (estimate)
+     - −2,777
+     - n/a
+     - n/a
+     - n/a
+     - 3,246
+     - engine_threads.rst
+   * - E4
+     - 60ebd91
+     - engine
+     - global placement, scan stitched
+     - +93.7
+     - 0
+     - −15.2
+     - 0
+     - not run
+     - 3,934
+     - engine_place.rst
+   * - C1
+     - 60ebd91
+     - cluster
+     - global placement, scan stitched
+     - +127.3
+     - 0
+     - +3.3
+     - 0
+     - not run
+     - 1,916
+     - cluster_place.rst
+   * - C2
+     - c42dc38
+     - cluster
+     - global placement, scan stitched
+     - +127.3
+     - 0
+     - +3.3
+     - 0
+     - not run
+     - 1,916
+     - cluster_place.rst
