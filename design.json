@@ -24,7 +24,16 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=2",
+      "+test=hazards",
+      "+test=hotport",
+      "+test=idle",
+      "+test=clk_reset",
+      "+test=apb_reset",
+      "+test=apb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tm_ref_model.sv",

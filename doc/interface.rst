@@ -132,7 +132,7 @@ Offset  Name             Access  Domain  Fields
 0x01C   TABLE_CMD        WO      clk     [1:0] 1 read, 2 write. Reads return 0
 ======  ===============  ======  ======  =====================================================
 
-Unlisted bits read as 0 and are ignored on write. The table codes are 0 queue state, 1 queue configuration, 2 group state, 3 group configuration, 4 port state and 5 port configuration. An index must fit its table: 0 to 511 for queues, 0 to 255 for groups and 0 to 15 for ports.
+Unlisted bits read as 0 and are ignored on write, and a write to STATUS is ignored without an error. The table codes are 0 queue state, 1 queue configuration, 2 group state, 3 group configuration, 4 port state and 5 port configuration. An index must fit its table: 0 to 511 for queues, 0 to 255 for groups and 0 to 15 for ports.
 
 Registers of the pclk domain answer at once, with no wait state. An access to a clk-domain register (any access to TICK_SHIFT or REFRESH_PERIOD, and a write of TABLE_CMD) is handed to the clk domain through a four-phase request and acknowledge handshake, and apb_pready stays low until the clk side answers. A read command copies the word into TABLE_DATA_LO and TABLE_DATA_HI. A write command writes the word in TABLE_DATA_LO and TABLE_DATA_HI. For a state word, the engine stores the tokens and deficit from the command and sets last to the operation's tick, ignoring the last field that you wrote, because software cannot know the current tick.
 
@@ -152,7 +152,7 @@ A clk reset (rst_n low):
 
 - drops every candidate and result in flight; cand_ready and res_valid are low from the second edge after rst_n falls;
 - returns TICK_SHIFT, REFRESH_PERIOD, now_tick and the prescaler to their reset values, and invalidates each engine's read-modify-write cache;
-- sets STATUS.CLK_RESET (through a synchronizer), and from then every access to a clk-domain register ends at once with apb_pslverr, including one that was already waiting. A table write that was waiting may or may not have been written;
+- sets STATUS.CLK_RESET (through a synchronizer), and from then every access to a clk-domain register ends at once with apb_pslverr, including one that was already waiting. A table write that was waiting may or may not have been written. STATUS.CLK_RESET rises and falls a few pclk cycles after the reset, and it stays set long enough to be seen even after a pulse shorter than one pclk cycle, so wait until it reads 0 before you access a clk-domain register;
 - is followed, once released, by the restamp pass, and cand_ready rises when it ends. An APB request that the clk side finds already raised when it leaves reset is answered with an error and not executed.
 
 A pclk reset (presetn low):
