@@ -17,7 +17,7 @@ pclk          in         APB clock, 100 MHz, asynchronous to clk
 presetn       in         Reset of the pclk domain, active low, asynchronous to pclk
 ============  =========  ============================================================
 
-Each reset is synchronized in its own domain by two flops, so its effect starts and ends two rising edges of its clock after the pin changes. A low pulse must cover at least one rising edge of its clock to be seen. Node tables in the SRAMs keep their contents through either reset.
+Each reset is synchronized in its own domain by two flops, so its effect starts and ends two rising edges of its clock after the pin changes. The handshake between the domains needs clk to run at least three times as fast as pclk. A low pulse must cover at least one rising edge of its clock to be seen. Node tables in the SRAMs keep their contents through either reset.
 
 Candidate link
 --------------
@@ -159,7 +159,7 @@ A pclk reset (presetn low):
 
 - abandons the APB transfer in progress, which gets no apb_pready;
 - returns TABLE_ADDR, TABLE_DATA_LO and TABLE_DATA_HI to 0;
-- leaves TICK_SHIFT, REFRESH_PERIOD and all candidate traffic unchanged. The clk side finishes an operation that it had started and returns its handshake to idle. A table write already sent to an engine may or may not have been written, and a result it had for the pclk side is dropped.
+- leaves TICK_SHIFT, REFRESH_PERIOD and all candidate traffic unchanged. The clk side drops a table command that is still waiting for its engine, finishes one already sent to an engine and returns its handshake to idle. A table write already sent may or may not have been written, and a result for the pclk side is dropped.
 
 The first access after a reset ends behaves as follows. After a clk reset, cand_ready rises at the end of the restamp pass, and a candidate offered in that first cycle is accepted. A TICK_SHIFT or REFRESH_PERIOD access in the restamp pass is answered at once, and a table command waits for the pass to end. After a pclk reset, the first access to a pclk register is answered at once. An access to a clk-domain register waits, with apb_pready low, until the clk side has returned to idle, and then proceeds normally.
 
@@ -242,4 +242,4 @@ The engine has no flow control, so the sender must keep these rules, which asser
 
 - operations are presented an even number of cycles apart, at least two;
 - candidates are at least four cycles apart;
-- a table operation is presented only when no response is outstanding, and nothing is presented after it until its response.
+- a table operation is presented only after the last outstanding response has been presented, and nothing is presented after it until its own response.

@@ -1,0 +1,94 @@
+#!/bin/bash
+# Protocol model checks
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+out=$(cd "$here/.." && pwd)/build/models
+limit=${MODEL_TIME_LIMIT:-300}
+threads=4
+failures=0
+
+if ! command -v rumur > /dev/null; then
+  echo "FAIL rumur is not installed (Debian package rumur)"
+  exit 1
+fi
+mkdir -p "$out"
+
+# Check one model, or a variant with one constant changed, against the expected verdict
+check() {
+  local model=$1 expect=$2 constant=${3:-} value=${4:-}
+  local name=$model source=$here/$model.m
+  if [ -n "$constant" ]; then
+    name=${model}_${constant,,}_$value
+    source=$out/$name.m
+    sed -E "s/^(  $constant: ).*;/\1$value;/" "$here/$model.m" > "$source"
+    if ! grep -q "^  $constant: $value;" "$source"; then
+      echo "FAIL $name: no constant $constant in $model.m"
+      failures=$((failures + 1))
+      return
+    fi
+  fi
+
+  echo "---- $name"
+  if ! rumur --quiet --threads $threads --deadlock-detection stuck \
+      --output "$out/$name.c" "$source" > "$out/$name.gen.log" 2>&1; then
+    echo "FAIL $name: model does not compile, see $out/$name.gen.log"
+    failures=$((failures + 1))
+    return
+  fi
+  if ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
+    echo "FAIL $name: verifier does not build, see $out/$name.cc.log"
+    failures=$((failures + 1))
+    return
+  fi
+
+  local start=$SECONDS status
+  timeout "$limit" "$out/$name" --colour off > "$out/$name.log" 2>&1
+  status=$?
+  local took=$((SECONDS - start))
+  grep -E "states, .* rules fired" "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*/  /'
+
+  if [ $status -eq 124 ]; then
+    echo "FAIL $name: no verdict within $limit s"
+    failures=$((failures + 1))
+  elif [ "$expect" = pass ]; then
+    if [ $status -eq 0 ] && grep -q "No error found" "$out/$name.log"; then
+      echo "PASS $name in $took s"
+    else
+      echo "FAIL $name:$(grep -m1 -A1 'error trace for the error' "$out/$name.log" | tail -1)"
+      failures=$((failures + 1))
+    fi
+  else
+    if [ $status -ne 0 ] && grep -q "$expect" "$out/$name.log"; then
+      echo "PASS $name fails as expected ($expect) in $took s"
+    else
+      echo "FAIL $name: expected a counterexample for \"$expect\""
+      failures=$((failures + 1))
+    fi
+  fi
+}
+
+# Engine read-modify-write pipeline
+check engine_pipeline pass
+check engine_pipeline "state bank read in E1 and written in E8" EVEN_PHASE false
+check engine_pipeline "E6 operand lost or repeated an update" REPLACE_LEAST_RECENTLY_WRITTEN false
+check engine_pipeline "E6 operand lost or repeated an update" CACHE_ENTRIES 2
+check engine_pipeline "E3 took a stale or future last" FORWARD_LAST false
+check engine_pipeline "no free context" THREADS 3
+
+# Spine, engine, reorder buffer and APB messages
+check messages pass
+check messages "overflow" HEADROOM_FOR_BOTH false
+check messages "uncontended result later than LAT" REFRESH_ONLY_IN_FREE_SLOTS false
+check messages "request raised across a clk reset was executed\|registers cleared by presetn" SETTLE_AFTER_RESET false
+check messages "registers cleared by presetn" LATCH_COMMAND false
+check messages "result registers cleared by a clk reset" HOLD_RESULT_THROUGH_RESET false
+check messages "result of another request" BUSY_LEVEL false
+check messages "completed without error but not executed\|result of another request" STATUS_UNTIL_RESUMED false
+
+if [ $failures -ne 0 ]; then
+  echo "models: $failures check(s) failed"
+  exit 1
+fi
+echo "models: all checks passed"
