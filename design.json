@@ -39,7 +39,7 @@
   "model": "tb/tm_ref_model.sv",
   "macros": ["fakeram_256x64", "tm_engine"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/cluster_func.sdc"]},
+  "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/cluster_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
