@@ -1,0 +1,135 @@
+# Flat timing and skew across both levels
+
+FLAT_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLAT_BUILD := $(FLAT_ROOT)/build/flat_checks
+FLAT_ENGINE_BUILD := $(FLAT_ROOT)/build/engine
+FLAT_CLUSTER_BUILD := $(FLAT_ROOT)/build/cluster
+FLAT_CLUSTER_RESULTS := $(FLAT_CLUSTER_BUILD)/orfs/results/asap7/cluster/base
+
+# The engine's hand-off netlist and parasitics, and the top's routed ones.
+# FLAT_STAGE=placed takes the placed netlists with estimated parasitics
+# and ideal clocks instead, which the skew check refuses.
+FLAT_STAGE ?= final
+ifeq ($(FLAT_STAGE),placed)
+FLAT_ESTIMATE := 1
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_BUILD)/placed.v
+FLAT_CLUSTER_NETLIST ?= $(FLAT_CLUSTER_BUILD)/placed.v
+FLAT_ENGINE_SPEF_SS ?= $(FLAT_BUILD)/estimate/tm_engine.spef
+FLAT_ENGINE_SPEF_FF ?= $(FLAT_ENGINE_SPEF_SS)
+FLAT_CLUSTER_SPEF_SS ?= $(FLAT_BUILD)/estimate/tm_cluster.spef
+FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_SPEF_SS)
+FLAT_COMPARE ?=
+else
+FLAT_ESTIMATE := 0
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_BUILD)/tm_engine.v
+FLAT_CLUSTER_NETLIST ?= $(FLAT_CLUSTER_RESULTS)/6_final.v
+FLAT_ENGINE_SPEF_SS ?= $(FLAT_ENGINE_BUILD)/tm_engine_slow.spef
+FLAT_ENGINE_SPEF_FF ?= $(FLAT_ENGINE_BUILD)/tm_engine_fast.spef
+FLAT_CLUSTER_SPEF_SS ?= $(FLAT_CLUSTER_RESULTS)/6_final.spef
+FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_SPEF_SS)
+FLAT_COMPARE ?= $(FLAT_ROOT)/build/signoff/cluster/report.json $(FLAT_ROOT)/build/signoff/engine/report.json
+endif
+
+# Liberty of each corner, as the engine flow lists it, SRAM included
+$(FLAT_BUILD)/libs.mk: $(FLAT_ROOT)/flow/engine/config.mk $(FLAT_ROOT)/tools/flat_checks.mk
+	@mkdir -p $(@D)
+	MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLAT_ROOT)/flow/engine/config.mk WORK_HOME=$(FLAT_BUILD)/orfs \
+	  print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  | sed -e 's/^\([A-Z_]*\): */FLAT_\1 := /' > $@.new
+	mv $@.new $@
+
+include $(FLAT_BUILD)/libs.mk
+
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_LIBS_SS = $(FLAT_SLOW_LIB_FILES)
+FLAT_LIBS_FF = $(FLAT_FAST_LIB_FILES)
+
+# One laypnr session for each mode and corner, because with several
+# corners loaded the fast corner would see the slow delays
+FLAT_SESSION := $(LAYPNR) -no_init -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_SHOW := grep -E '^(flat_timing|check_skew|Error)|^  '
+
+# Settings of one session: $(1) mode, $(2) corner, $(3) constraints
+flat_settings = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+  FLAT_NETLISTS="$(FLAT_ENGINE_NETLIST) $(FLAT_CLUSTER_NETLIST)" FLAT_TOP=tm_cluster FLAT_BLOCK=tm_engine \
+  FLAT_SPEF=$(FLAT_CLUSTER_SPEF_$(2)) FLAT_BLOCK_SPEF=$(FLAT_ENGINE_SPEF_$(2)) FLAT_SDC=$(3) \
+  FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORTS=$(FLAT_BUILD)/flat FLAT_COMPARE="$(FLAT_COMPARE)"
+
+FLAT_INPUTS := $(FLAT_ENGINE_NETLIST) $(FLAT_CLUSTER_NETLIST) $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_ENGINE_SPEF_$(corner)) $(FLAT_CLUSTER_SPEF_$(corner))))
+
+.PHONY: flat-timing skew flat-timing-fails skew-fails
+
+# Setup and hold in every mode at both corners
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)/flat
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  echo "flat-timing: $(mode) at $(corner), log in $(FLAT_BUILD)/flat/$(mode)_$(corner).log"; \
+	  $(call flat_settings,$(mode),$(corner),$(FLAT_ROOT)/constraints/cluster_$(mode).sdc) \
+	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/flat_timing.tcl 2>&1 \
+	    | tee $(FLAT_BUILD)/flat/$(mode)_$(corner).log | $(FLAT_SHOW) || status=1;)) \
+	exit $$status
+
+# Spread of clk arrival over every sink of both levels, at both corners
+skew: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)/skew
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS), \
+	  echo "skew: $(corner), log in $(FLAT_BUILD)/skew/$(corner).log"; \
+	  $(call flat_settings,func,$(corner),$(FLAT_ROOT)/constraints/cluster_func.sdc) \
+	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/check_skew.tcl 2>&1 \
+	    | tee $(FLAT_BUILD)/skew/$(corner).log | $(FLAT_SHOW) || status=1;) \
+	exit $$status
+
+# Estimated parasitics of each placed level
+FLAT_ESTIMATE_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+FLAT_ENGINE_LEF ?= $(firstword $(wildcard $(FLAT_ENGINE_BUILD)/tm_engine.lef) $(FLAT_ROOT)/build/engine_views/tm_engine.lef)
+$(FLAT_BUILD)/estimate/tm_engine.spef: $(FLAT_ENGINE_BUILD)/placed.def
+	@mkdir -p $(@D)
+	ESTIMATE_LEFS="$(FLAT_TECH_LEF) $(FLAT_SC_LEF) $(FLAT_ADDITIONAL_LEFS)" ESTIMATE_LIBS="$(FLAT_LIBS_SS)" \
+	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/engine_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
+	  $(FLAT_SESSION) $(FLAT_ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	grep '^estimate_spef:' $@.log
+
+$(FLAT_BUILD)/estimate/tm_cluster.spef: $(FLAT_CLUSTER_BUILD)/placed.def $(FLAT_ENGINE_LEF)
+	@mkdir -p $(@D)
+	ESTIMATE_LEFS="$(FLAT_TECH_LEF) $(filter-out %fakeram_256x64.lef,$(FLAT_SC_LEF) $(FLAT_ADDITIONAL_LEFS)) $(FLAT_ENGINE_LEF)" \
+	ESTIMATE_LIBS="$(filter-out %fakeram_256x64.lib,$(FLAT_LIBS_SS)) $(dir $(FLAT_ENGINE_LEF))tm_engine_slow.lib" \
+	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/cluster_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
+	  $(FLAT_SESSION) $(FLAT_ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	grep '^estimate_spef:' $@.log
+
+# A clock of 600 ps in a copy of the functional constraints must fail setup
+FLAT_FAULT_SDC := $(FLAT_BUILD)/faults/cluster_func_600.sdc
+flat-timing-fails: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)/faults
+	sed -e 's/^create_clock -name clk -period 1176 /create_clock -name clk -period 600 /' \
+	  $(FLAT_ROOT)/constraints/cluster_func.sdc > $(FLAT_FAULT_SDC)
+	grep -q -- '-period 600 ' $(FLAT_FAULT_SDC)
+	@echo "flat-timing-fails: func at SS with a 600 ps clock, log in $(FLAT_BUILD)/faults/flat_timing.log"
+	@if $(call flat_settings,func,SS,$(FLAT_FAULT_SDC)) FLAT_REPORTS=$(FLAT_BUILD)/faults FLAT_COMPARE= \
+	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/flat_timing.tcl > $(FLAT_BUILD)/faults/flat_timing.log 2>&1; then \
+	  echo "flat-timing-fails: FAIL the check passed a 600 ps clock"; exit 1; fi
+	@$(FLAT_SHOW) $(FLAT_BUILD)/faults/flat_timing.log | grep -E 'FAIL|WNS'
+	@grep -q '^flat_timing: FAIL setup slack' $(FLAT_BUILD)/faults/flat_timing.log
+	@echo "flat-timing-fails: the check failed on the 600 ps clock, as it must"
+
+# A limit of 20 ps must fail on the routed trees
+skew-fails: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)/faults
+	@echo "skew-fails: SS with a limit of 20 ps, log in $(FLAT_BUILD)/faults/check_skew.log"
+	@if SKEW_LIMIT_PS=20 $(call flat_settings,func,SS,$(FLAT_ROOT)/constraints/cluster_func.sdc) \
+	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/check_skew.tcl > $(FLAT_BUILD)/faults/check_skew.log 2>&1; then \
+	  echo "skew-fails: FAIL the check passed a limit of 20 ps"; exit 1; fi
+	@grep -E '^check_skew: (FAIL|PASS)' $(FLAT_BUILD)/faults/check_skew.log
+	@grep -q '^check_skew: FAIL SS spread' $(FLAT_BUILD)/faults/check_skew.log
+	@echo "skew-fails: the check failed on a limit of 20 ps, as it must"
