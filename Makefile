@@ -10,7 +10,8 @@ SHELL := /bin/bash
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk THREADS=$(THREADS)
 
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
-  check-floorplan-fails equiv clean
+  check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
+  vt-share-fails ir-sum ir-sum-fails own-checks clean
 
 all: place
 
@@ -64,6 +65,41 @@ check-floorplan-fails: engine
 	if $(LEVEL_MAKE) LEVEL=engine check-floorplan CHECK_DEF=build/lead/fault.def; then \
 	  echo "check-floorplan-fails: FAIL the check passed a turned bank"; exit 1; fi
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
+
+# Flat timing and skew across both levels, from the routed levels
+FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat_checks.mk FLAT_THREADS=$(THREADS)
+
+flat-timing skew flat-timing-fails skew-fails:
+	$(FLAT_MAKE) $@
+
+# SLVT share per level and flat
+VT_SHARE = python3 scripts/check_vt_share.py --block build/engine/final.def --top build/cluster/final.def
+
+vt-share:
+	$(VT_SHARE)
+
+vt-share-fails:
+	@mkdir -p build/flat_checks
+	if $(VT_SHARE) --limit 1 | tee build/flat_checks/vt_share_fails.log; then \
+	  echo "vt-share-fails: FAIL the check passed a limit of 1%"; exit 1; fi
+	grep -q '^check_vt_share: FAIL flat SLVT' build/flat_checks/vt_share_fails.log
+
+# Sum of both levels' static drop per rail, from the two sign-off runs
+IR_SUM = python3 scripts/check_ir_sum.py --block build/signoff/engine/report.json \
+  --top build/signoff/cluster/report.json
+
+ir-sum:
+	$(IR_SUM) --block-layout build/engine/final.def --top-layout build/cluster/final.def
+
+ir-sum-fails:
+	@mkdir -p build/flat_checks
+	if $(IR_SUM) --limit 0.01 | tee build/flat_checks/ir_sum_fails.log; then \
+	  echo "ir-sum-fails: FAIL the check passed a limit of 0.01%"; exit 1; fi
+	grep -q '^check_ir_sum: FAIL over' build/flat_checks/ir_sum_fails.log
+
+# Own checks of the targets that sign-off does not measure
+own-checks:
+	$(MAKE) -k flat-timing skew vt-share ir-sum flat-timing-fails skew-fails vt-share-fails ir-sum-fails
 
 clean:
 	rm -rf build/engine build/cluster build/signoff build/lead
