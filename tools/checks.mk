@@ -1,0 +1,94 @@
+# Scan shift and idle power checks
+
+CHECK_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+POPPY ?= poppy
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECK_BUILD := $(CHECK_ROOT)/build
+
+# Routed netlists and their parasitics, or the placed netlists with
+# CHECK_STAGE=placed, which have neither clock trees nor parasitics
+CHECK_STAGE ?= final
+SCAN_BUILD := $(CHECK_BUILD)/scan/$(CHECK_STAGE)
+POWER_BUILD := $(CHECK_BUILD)/power/$(CHECK_STAGE)
+ifeq ($(CHECK_STAGE),placed)
+ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/placed.v
+CLUSTER_NETLIST ?= $(CHECK_BUILD)/cluster/placed.v
+ENGINE_SPEF ?=
+CLUSTER_SPEF ?=
+POWER_TREES ?= 0
+else
+ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/orfs/results/asap7/engine/base/6_final.v
+CLUSTER_NETLIST ?= $(CHECK_BUILD)/cluster/orfs/results/asap7/cluster/base/6_final.v
+ENGINE_SPEF ?= $(CHECK_BUILD)/engine/orfs/results/asap7/engine/base/6_final.spef
+CLUSTER_SPEF ?= $(CHECK_BUILD)/cluster/orfs/results/asap7/cluster/base/6_final.spef
+POWER_TREES ?= 1
+endif
+
+.PHONY: checks scan scan-engine scan-cluster scan-fails power power-fails
+
+checks: scan scan-fails power power-fails
+
+# Slow-corner Liberty of the three Vt flavours, and the SRAM's
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+SRAM_LIB := $(NLDM)/fakeram_256x64.lib
+
+# Cell models without delays, written from the Liberty. Clock gates get
+# none, so tests/scan/clock_gate_cells.sv models them.
+CELL_MODELS := $(CHECK_BUILD)/check_cells/cells.v
+$(CELL_MODELS): $(CELL_LIBS) $(CHECK_ROOT)/tools/checks.mk
+	@mkdir -p $(@D)
+	@if [ $(words $(CELL_LIBS)) -ne 15 ]; then echo "checks: FAIL found $(words $(CELL_LIBS)) of 15 Liberty files in $(NLDM)"; exit 1; fi
+	$(GATESYN) models $(addprefix --lib ,$(CELL_LIBS)) -o $@.new 2>&1 | tee $(@D)/models.log
+	mv $@.new $@
+
+# Four-state from an unknown start for the scan chains; a random two-state
+# start for the power runs, whose activity must not count unknown values
+SCAN_SIMULATOR := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps
+POWER_SIMULATOR := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps \
+  --two-state=random:1 --two-state-module tm_cluster
+POWER_ANALYZER := $(LAYPNR) -exit
+
+SCAN_RUN = SIMULATOR="$(SCAN_SIMULATOR)" CELL_MODELS=$(CELL_MODELS) $(CHECK_ROOT)/tests/scan/run_scan.sh
+POWER_RUN = SIMULATOR="$(POWER_SIMULATOR)" ANALYZER="$(POWER_ANALYZER)" CELL_MODELS=$(CELL_MODELS) \
+  ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
+  ENGINE_SPEF=$(ENGINE_SPEF) CLUSTER_SPEF=$(CLUSTER_SPEF) POWER_TREES=$(POWER_TREES) \
+  POWER_LIBS="$(CELL_LIBS) $(SRAM_LIB)" POWER_SDC=$(CHECK_ROOT)/constraints/cluster_func.sdc \
+  $(CHECK_ROOT)/tests/power/run_power.sh
+
+scan: scan-engine scan-cluster
+
+# Scan shift through the engine alone, and through the top with the
+# engine netlist linked into its four copies
+scan-engine: $(CELL_MODELS)
+	$(SCAN_RUN) engine $(SCAN_BUILD)/engine $(ENGINE_NETLIST)
+
+scan-cluster: $(CELL_MODELS)
+	$(SCAN_RUN) cluster $(SCAN_BUILD)/cluster $(ENGINE_NETLIST) $(CLUSTER_NETLIST)
+
+# A copy of the engine netlist with one SI pin moved to its D net must fail
+scan-fails: $(CELL_MODELS)
+	@mkdir -p $(SCAN_BUILD)/broken
+	python3 $(CHECK_ROOT)/scripts/scan_break.py $(ENGINE_NETLIST) $(SCAN_BUILD)/broken/engine.v
+	$(SCAN_RUN) --expect-fail engine $(SCAN_BUILD)/broken $(SCAN_BUILD)/broken/engine.v
+
+# Idle standard-cell power against the workload's, at the slow corner
+power: $(CELL_MODELS)
+	$(POWER_RUN) $(POWER_BUILD)/share
+
+# An idle run with every clock gate held open must fail, against the
+# workload power of the run above
+power-fails: $(CELL_MODELS) $(POWER_BUILD)/share/workload.power
+	IDLE_PLUSARGS=+gates_open WORKLOAD_REPORT=$(POWER_BUILD)/share/workload.power \
+	  $(POWER_RUN) --expect-fail $(POWER_BUILD)/gates_open
+
+$(POWER_BUILD)/share/workload.power:
+	@echo "checks: FAIL run 'power' first, for the workload's power"; exit 1
