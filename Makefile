@@ -11,7 +11,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk THREADS=$(THREADS)
 
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
-  vt-share-fails ir-sum ir-sum-fails own-checks clean
+  vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails own-checks clean
 
 all: place
 
@@ -97,9 +97,16 @@ ir-sum-fails:
 	  echo "ir-sum-fails: FAIL the check passed a limit of 0.01%"; exit 1; fi
 	grep -q '^check_ir_sum: FAIL over' build/flat_checks/ir_sum_fails.log
 
+# Scan shift through every chain, and idle power against the workload's
+CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
+
+scan scan-fails power power-fails:
+	$(CHECK_MAKE) $@
+
 # Own checks of the targets that sign-off does not measure
 own-checks:
-	$(MAKE) -k flat-timing skew vt-share ir-sum flat-timing-fails skew-fails vt-share-fails ir-sum-fails
+	$(MAKE) -k flat-timing skew vt-share ir-sum scan power \
+	  flat-timing-fails skew-fails vt-share-fails ir-sum-fails scan-fails power-fails
 
 clean:
 	rm -rf build/engine build/cluster build/signoff build/lead
