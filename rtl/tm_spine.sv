@@ -541,6 +541,7 @@ module tm_spine
   tm_spine_handshake_clk u_handshake_clk (
     .clk                  (clk),
     .clk_reset            (clk_reset),
+    .presetn              (presetn),
     .open                 (open),
     .request              (crossing_request),
     .request_table        (crossing_table),

@@ -5,6 +5,7 @@ module tm_spine_handshake_clk
 (
   input  logic        clk,
   input  logic        clk_reset,
+  input  logic        presetn,
   input  logic        open,
 
   input  logic        request,
@@ -52,6 +53,7 @@ module tm_spine_handshake_clk
   state_t      state;
   logic        request_sync;
   logic        request_seen;
+  logic        presetn_sync;
   logic        echo_sync;
   logic        arrive;
   logic        refuse;
@@ -70,6 +72,15 @@ module tm_spine_handshake_clk
     .q   (echo_sync)
   );
 
+  // Take no request and keep the reset flag while presetn is low. At power-up
+  // the pclk side's request and reset echo are undefined until presetn acts
+  // there, which can be several pclk edges after the clk reset has ended.
+  tm_sync u_presetn_sync (
+    .clk (clk),
+    .d   (presetn),
+    .q   (presetn_sync)
+  );
+
   // Act on a request one cycle after it is seen, so that a clk reset that the
   // pclk side saw at the same time is already reflected in the echo.
   always_ff @(posedge clk) begin
@@ -79,13 +90,13 @@ module tm_spine_handshake_clk
       request_seen <= request_sync;
   end
 
-  assign arrive = (state == IDLE) && request_sync && request_seen;
+  assign arrive = (state == IDLE) && request_sync && request_seen && presetn_sync;
 
   // Keep the reset flag up until the pclk side has seen it
   always_ff @(posedge clk) begin
     if (clk_reset)
       reset_flag <= 1'b1;
-    else if (echo_sync)
+    else if (echo_sync && presetn_sync)
       reset_flag <= 1'b0;
   end
 
