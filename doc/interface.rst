@@ -17,7 +17,7 @@ pclk          in         APB clock, 100 MHz, asynchronous to clk
 presetn       in         Reset of the pclk domain, active low, asynchronous to pclk
 ============  =========  ============================================================
 
-Each reset is synchronized in its own domain by two flops, so its effect starts and ends two rising edges of its clock after the pin changes. The handshake between the domains needs clk to run at least three times as fast as pclk. A low pulse must cover at least one rising edge of its clock to be seen. Node tables in the SRAMs keep their contents through either reset.
+Each reset is synchronized in its own domain by two flops, so its effect starts and ends two rising edges of its clock after the pin changes. The handshake between the domains needs clk to run at least four times as fast as pclk. A low pulse must cover at least one rising edge of its clock to be seen. Node tables in the SRAMs keep their contents through either reset.
 
 Candidate link
 --------------

@@ -15,19 +15,27 @@ if ! command -v rumur > /dev/null; then
 fi
 mkdir -p "$out"
 
-# Check one model, or a variant with one constant changed, against the expected verdict
+# Check one model, with any constants changed as NAME=value, against the expected verdict
 check() {
-  local model=$1 expect=$2 constant=${3:-} value=${4:-}
-  local name=$model source=$here/$model.m
-  if [ -n "$constant" ]; then
-    name=${model}_${constant,,}_$value
+  local model=$1 expect=$2
+  shift 2
+  local name=$model source=$here/$model.m setting constant value
+  if [ $# -gt 0 ]; then
+    source=$out/$model.m
+    cp "$here/$model.m" "$source"
+    for setting in "$@"; do
+      constant=${setting%%=*}
+      value=${setting#*=}
+      name=${name}_${constant,,}_$value
+      sed -i -E "s/^(  $constant: ).*;/\1$value;/" "$source"
+      if ! grep -q "^  $constant: $value;" "$source"; then
+        echo "FAIL $name: no constant $constant in $model.m"
+        failures=$((failures + 1))
+        return
+      fi
+    done
+    mv "$source" "$out/$name.m"
     source=$out/$name.m
-    sed -E "s/^(  $constant: ).*;/\1$value;/" "$here/$model.m" > "$source"
-    if ! grep -q "^  $constant: $value;" "$source"; then
-      echo "FAIL $name: no constant $constant in $model.m"
-      failures=$((failures + 1))
-      return
-    fi
   fi
 
   echo "---- $name"
@@ -71,21 +79,35 @@ check() {
 
 # Engine read-modify-write pipeline
 check engine_pipeline pass
-check engine_pipeline "state bank read in E1 and written in E8" EVEN_PHASE false
-check engine_pipeline "E6 operand lost or repeated an update" REPLACE_LEAST_RECENTLY_WRITTEN false
-check engine_pipeline "E6 operand lost or repeated an update" CACHE_ENTRIES 2
-check engine_pipeline "E3 took a stale or future last" FORWARD_LAST false
-check engine_pipeline "no free context" THREADS 3
+check engine_pipeline "state bank read in E1 and written in E8" EVEN_PHASE=false
+check engine_pipeline "E6 operand lost or repeated an update" REPLACE_LEAST_RECENTLY_WRITTEN=false
+check engine_pipeline "E6 operand lost or repeated an update" CACHE_ENTRIES=2
+check engine_pipeline "E3 took a stale or future last" FORWARD_LAST=false
+check engine_pipeline "no free context" THREADS=3
 
 # Spine, engine, reorder buffer and APB messages
 check messages pass
-check messages "overflow" HEADROOM_FOR_BOTH false
-check messages "uncontended result later than LAT" REFRESH_ONLY_IN_FREE_SLOTS false
-check messages "request raised across a clk reset was executed\|registers cleared by presetn" SETTLE_AFTER_RESET false
-check messages "registers cleared by presetn" LATCH_COMMAND false
-check messages "result registers cleared by a clk reset" HOLD_RESULT_THROUGH_RESET false
-check messages "result of another request" BUSY_LEVEL false
-check messages "completed without error but not executed\|result of another request" STATUS_UNTIL_RESUMED false
+check messages "overflow" HEADROOM_FOR_BOTH=false
+check messages "uncontended result later than LAT" REFRESH_ONLY_IN_FREE_SLOTS=false
+check messages "request raised across a clk reset was executed\|registers cleared by presetn" SETTLE_AFTER_RESET=false
+check messages "registers cleared by presetn" LATCH_COMMAND=false
+check messages "result registers cleared by a clk reset" HOLD_RESULT_THROUGH_RESET=false
+check messages "result of another request" BUSY_LEVEL=false
+check messages "completed without error but not executed\|result of another request" STATUS_UNTIL_RESUMED=false
+
+# APB handshake as built. The first four runs reproduce its known hazards, so
+# each is expected to fail until the RTL changes. The rest start from one clk
+# reset per run without the stability check, where the handshake holds.
+base="CLK_RESETS=1 CHECK_STABLE_RESULT=false"
+check handshake "result registers changed under the acknowledge"
+check handshake "request raised across a clk reset was executed" CHECK_STABLE_RESULT=false
+check handshake "completed without error but not executed" CHECK_STABLE_RESULT=false REFUSE_UNTIL_LOW=true
+check handshake "table write built from registers cleared by presetn" $base CLK_PER_PCLK=3
+check handshake pass $base
+check handshake "request raised across a clk reset was executed" $base ECHO_RESET_FLAG=false
+check handshake "completed without error but not executed" $base NOTE_ABANDONED=false
+check handshake "completed without error but not executed" $base DROP_WAITING_COMMAND=false
+check handshake "table write built from registers cleared by presetn" $base CAPTURE_ON_ARRIVAL=false
 
 if [ $failures -ne 0 ]; then
   echo "models: $failures check(s) failed"
