@@ -23,12 +23,23 @@ $(STAMPS)/engine_views: $(ENGINE_FILES) FORCE
 $(BUILD)/config.mk: $(STAMPS)/engine_views_path
 $(NETLIST): $(STAMPS)/engine_views
 
-# Throw-away engine views from the engine's placed DEF, for use before the
-# engine flow writes its own. Each corner is written in a laypnr session of
-# its own, from the engine's constraints without set_driving_cell.
-ENGINE_DEF ?= $(ROOT)/build/engine/placed.def
+# Throw-away engine views, for use before the engine flow writes its own:
+# from the engine's placed DEF, or, with ENGINE_STAGE set to a later stage
+# such as 4_cts, from its database at that stage, timed with its clock tree
+# so that the views carry its insertion delay. Each corner is written in a
+# laypnr session of its own, from the engine's constraints without
+# set_driving_cell.
+ENGINE_STAGE ?= 3_place
+ENGINE_RESULTS ?= $(ROOT)/build/engine/orfs/results/asap7/engine/base
 SNAPSHOT := $(ROOT)/build/engine_views
 SNAPSHOT_FILES := $(addprefix $(SNAPSHOT)/,tm_engine.lef tm_engine_slow.lib tm_engine_fast.lib)
+ifeq ($(ENGINE_STAGE),3_place)
+ENGINE_DEF ?= $(ROOT)/build/engine/placed.def
+ENGINE_TREE := 0
+else
+ENGINE_DEF ?= $(ENGINE_RESULTS)/$(ENGINE_STAGE).odb
+ENGINE_TREE := 1
+endif
 ENGINE_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/engine/config.mk WORK_HOME=$(SNAPSHOT)/orfs FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
@@ -39,12 +50,60 @@ engine-views: $(SNAPSHOT_FILES)
 $(SNAPSHOT_FILES) &: $(ENGINE_DEF) $(ROOT)/constraints/engine_func.sdc \
     $(ROOT)/flow/scripts/cluster_engine_views.tcl
 	@mkdir -p $(SNAPSHOT)
-	cp $(ENGINE_DEF) $(SNAPSHOT)/engine_placed.def
+	@echo "engine-views: from $(ENGINE_DEF)"
+	if [ $(ENGINE_TREE) = 1 ]; then \
+	  printf 'read_db %s\nwrite_def %s\n' $(ENGINE_DEF) $(SNAPSHOT)/engine_placed.def > $(SNAPSHOT)/write_def.tcl; \
+	  $(LAYPNR) -exit -no_splash $(SNAPSHOT)/write_def.tcl; \
+	else \
+	  cp $(ENGINE_DEF) $(SNAPSHOT)/engine_placed.def; \
+	fi
 	grep -v '^set_driving_cell' $(ROOT)/constraints/engine_func.sdc > $(SNAPSHOT)/engine_views.sdc
 	for corner in slow fast; do \
-	  $(ENGINE_ORFS) CORNERS=$$corner ENGINE_VIEWS=$(SNAPSHOT) \
+	  $(ENGINE_ORFS) CORNERS=$$corner ENGINE_VIEWS=$(SNAPSHOT) ENGINE_TREE=$(ENGINE_TREE) \
 	    ENGINE_DEF=$(SNAPSHOT)/engine_placed.def ENGINE_VIEW_SDC=$(SNAPSHOT)/engine_views.sdc \
 	    run RUN_SCRIPT=$(ROOT)/flow/scripts/cluster_engine_views.tcl \
 	    RUN_LOG_NAME_STEM=engine_views_$$corner || exit 1; \
 	done
 	touch $(SNAPSHOT_FILES)
+
+# Turn off laypnr's crosstalk cures from global routing on, by a hook of
+# its own, since the layout's settings keep to OpenROAD's
+ORFS_RUN += PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/cluster_global_route.tcl
+
+# Merge the engine's layout again when it changes
+ENGINE_GDS := $(wildcard $(ENGINE_VIEWS)/final.gds)
+$(STAMPS)/engine_gds: FORCE
+	$(call note_inputs,$(ENGINE_GDS),$(ENGINE_GDS) /dev/null)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/engine_gds
+ifeq ($(ENGINE_GDS),)
+$(info cluster: no engine layout in $(ENGINE_VIEWS), so the GDS holds the engines as empty cells)
+endif
+
+# Supply sources for the IR check, under the bumps of the chip above
+.PHONY: power-sources
+power-sources: $(BUILD)/power_sources.toml
+$(BUILD)/power_sources.toml: $(BUILD)/final.def $(CONFIG_FLOW_SCRIPTS)/cluster_power_sources.tcl
+	LEFS="$(LEFS)" DEF=$< SOURCES=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit $(CONFIG_FLOW_SCRIPTS)/cluster_power_sources.tcl
+
+# Clock arrival at every register of both levels, timed flat in laypnr at
+# each corner in a session of its own, from the engine's routed netlist and
+# parasitics and the top's
+ENGINE_HANDOFF ?= $(ROOT)/build/engine
+FLAT_LIBS_slow := $(filter-out %/tm_engine_slow.lib,$(CONFIG_SLOW_LIB_FILES)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+FLAT_LIBS_fast := $(subst _SS_,_FF_,$(FLAT_LIBS_slow))
+
+.PHONY: flat-clock
+flat-clock: $(BUILD)/flat_clock.txt
+$(BUILD)/flat_clock.txt: $(RESULTS)/6_final.odb $(ENGINE_HANDOFF)/tm_engine.v \
+    $(ENGINE_HANDOFF)/tm_engine_slow.spef $(ENGINE_HANDOFF)/tm_engine_fast.spef \
+    $(CONFIG_FLOW_SCRIPTS)/cluster_flat_clock.tcl
+	$(foreach corner,slow fast, \
+	  LIBS="$(FLAT_LIBS_$(corner))" CORNER=$(corner) SDC=$(FUNC_SDC) \
+	  ENGINE_NETLIST=$(ENGINE_HANDOFF)/tm_engine.v ENGINE_SPEF=$(ENGINE_HANDOFF)/tm_engine_$(corner).spef \
+	  TOP_NETLIST=$(RESULTS)/6_final.v TOP_SPEF=$(RESULTS)/6_final.spef REPORT=$@.$(corner) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(CONFIG_FLOW_SCRIPTS)/cluster_flat_clock.tcl &&) true
+	cat $@.slow $@.fast > $@
+	cat $@

@@ -37,9 +37,13 @@ FLOORPLAN_HOOKS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLAC
   PRE_TAPCELL_TCL TAPCELL_TCL POST_TAPCELL_TCL PRE_PDN_TCL PDN_TCL POST_PDN_TCL
 PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL \
   PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+CTS_HOOKS := PRE_CTS_TCL POST_CTS_TCL
+ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
+  POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
+FINAL_HOOKS := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 CONFIG_VARS := DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
-  LEVEL_DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_SCRIPTS \
-  $(FLOORPLAN_HOOKS) $(PLACE_HOOKS)
+  LEVEL_DONT_USE_CELLS REPAIR_DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_SCRIPTS CTS_SKEW_LIMIT \
+  $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS)
 
 $(BUILD)/config.mk: $(CONFIG) $(ROOT)/tools/flow.mk
 	@mkdir -p $(@D)
@@ -61,10 +65,21 @@ LEFS := $(CONFIG_TECH_LEF) $(CONFIG_SC_LEF) $(CONFIG_ADDITIONAL_LEFS)
 # that the stock synthesis outputs are current, or it would start over.
 ORFS_RUN = $(ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) LEVEL_SDC=$(FUNC_SDC) \
-  DONT_USE_CELLS='$$(LEVEL_DONT_USE_CELLS)' \
+  DONT_USE_CELLS='$$(LEVEL_DONT_USE_CELLS)' $(CTS_LIMIT) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place def image equiv check-floorplan clean FORCE
+# A level may free more cells for the repairs after placement
+ORFS_REPAIR_RUN = $(ORFS_RUN) $(if $(strip $(CONFIG_REPAIR_DONT_USE_CELLS)),DONT_USE_CELLS='$(CONFIG_REPAIR_DONT_USE_CELLS)')
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# The option replaces the stock arguments, so these are repeated, and the
+# level's clock script gives the cells and clusters.
+ifneq ($(strip $(CONFIG_CTS_SKEW_LIMIT)),)
+CTS_LIMIT = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CONFIG_CTS_SKEW_LIMIT)'
+endif
+
+.PHONY: synth floorplan place def image equiv check-floorplan clean FORCE \
+  cts grt route final views final-image final-timing
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/placed.checked
@@ -80,6 +95,7 @@ define note_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 hooks = $(filter-out %/noop.tcl,$(foreach name,$(1),$(CONFIG_$(name))))
+sourced = $(addprefix $(CONFIG_FLOW_SCRIPTS)/,$(shell sed -n 's|^source $$::env(FLOW_SCRIPTS)/||p' $(1) /dev/null))
 
 $(STAMPS)/synth: FORCE
 	$(call note_inputs,$(SYNTH_EFFORT) $(notdir $(RTL)) $(BLACKBOXES) $(CONFIG_SLOW_LIB_FILES) $(CONFIG_LEVEL_DONT_USE_CELLS), \
@@ -91,6 +107,16 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	$(call note_inputs,place,$(STAMPS)/floorplan $(call hooks,$(PLACE_HOOKS)))
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call note_inputs,cts $(CONFIG_CTS_SKEW_LIMIT) $(CONFIG_REPAIR_DONT_USE_CELLS),$(STAMPS)/place $(call hooks,$(CTS_HOOKS)) \
+	  $(call sourced,$(call hooks,$(CTS_HOOKS))))
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call note_inputs,route,$(STAMPS)/cts $(call hooks,$(ROUTE_HOOKS)))
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call note_inputs,final,$(STAMPS)/route $(call hooks,$(FINAL_HOOKS)))
 
 # Synthesis at the slow corner
 $(NETLIST): $(STAMPS)/synth
@@ -175,6 +201,78 @@ $(BUILD)/equiv/passed: $(FUNCTIONAL_VERILOG) $(NETLIST)
 	  echo "log_file: eqcheck.log"; } > $(EQUIV)/job.yaml
 	cd $(EQUIV) && $(EQCHECK) --config job.yaml 2>&1 | tee $(EQUIV)/eqcheck.out
 	touch $@
+
+# Clock tree, with timing repair after it
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(ORFS_REPAIR_RUN) do-cts
+
+# Global route, judged before detailed routing
+grt: $(BUILD)/grt.checked
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	$(ORFS_REPAIR_RUN) do-5_1_grt
+
+$(BUILD)/grt.checked: $(RESULTS)/5_1_grt.odb $(CONFIG_FLOW_SCRIPTS)/report_stage.tcl
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_report_grt STAGE=5_1_grt LEVEL_SDC=$(FUNC_SDC)
+	touch $@
+
+# Detailed route and fill, once the global route has passed
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(BUILD)/grt.checked
+	$(ORFS_REPAIR_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, and the GDS with the cells merged in.
+# The kit's fakeram has no layout, so its cell stays empty in the GDS.
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+final: $(FINAL_DEF) $(FINAL_GDS)
+$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb
+	$(ORFS_REPAIR_RUN) do-finish
+	$(ORFS_RUN) do-gds
+
+$(FINAL_DEF): $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.gds $@
+
+# Extracted timing of the routed level, one session for each mode
+SHIFT_SDC ?= $(ROOT)/constraints/$(LEVEL)_shift.sdc
+final-timing: $(BUILD)/final_timing.txt
+$(BUILD)/final_timing.txt: $(RESULTS)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(CONFIG_FLOW_SCRIPTS)/report_stage.tcl
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_report_func STAGE=6_final MODE=func LEVEL_SDC=$(FUNC_SDC)
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_report_shift STAGE=6_final MODE=shift LEVEL_SDC=$(SHIFT_SDC)
+	grep -h "^stage: 6_final" $(CONFIG_LOG_DIR)/6_report_func.log $(CONFIG_LOG_DIR)/6_report_shift.log > $@
+	cat $@
+
+# Hand-off views: the abstract, a timing view for each corner written in a
+# session of its own from the constraints without set_driving_cell, the
+# routed netlist, parasitics for each corner and the constraints
+VIEW_CORNERS := slow typical fast
+VIEW_NAME := $(BUILD)/$(CONFIG_DESIGN_NAME)
+VIEW_FILES := $(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib $(VIEW_NAME)_$(corner).spef) \
+  $(VIEW_NAME).v $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc
+views: $(VIEW_FILES)
+$(VIEW_FILES) &: $(RESULTS)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(CONFIG_FLOW_SCRIPTS)/write_views.tcl
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/write_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
+	    VIEW_SDC=$(BUILD)/views.sdc VIEW_NAME=$(VIEW_NAME) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEW_NAME).v
+	cp $(FUNC_SDC) $(VIEW_NAME)_func.sdc
+	cp $(SHIFT_SDC) $(VIEW_NAME)_shift.sdc
+	touch $(VIEW_FILES)
+
+# Picture of the routed level
+final-image: $(BUILD)/final.png
+$(BUILD)/final.png: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ ROUTED=1 \
+	  $(OPENROAD) -no_init -exit $(CONFIG_FLOW_SCRIPTS)/save_image.tcl
 
 # Floorplan and scan targets of the placed level
 CHECK_DEF ?= $(PLACED_DEF)
