@@ -51,12 +51,37 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAIN_CLOCKS = 16:clk 17:clk 18:clk 19:pclk
 export SCAN_SYNC_FIRST = *.stage1$$*
 
-# Routing layers
+# Clock tree, built by the hook and kept by the stock step. The slew aim of
+# 60 ps at the slow corner holds register clock pins well under 60 ps at
+# typical. An engine pin steps up the tree only to a driver within 30 um.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cluster_clock_tree.tcl
+export CTS_ARGS = -keep_tree
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export CLOCK_MAX_SLEW = 60
+export CLOCK_MAX_SKEW = 30
+export CLOCK_ENGINE_TOLERANCE = 10
+export CLOCK_STEP_REACH = 30
+
+# Repair after the tree, at both corners, to 5 ps of hold. At the engine
+# boundary the hold uncertainty is 23 ps instead of 8, so that 15 ps more
+# cover the 4 to 6 ps that flat timing loses inside an engine and the
+# difference between the engine's view and its extracted layout.
+export HOLD_SLACK_MARGIN = 5
+export ENGINE_HOLD_UNCERTAINTY = 23
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cluster_post_cts.tcl
+
+# Routing on M2 to M7, with M1 for pin access only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Clock tree, repair and reports, for the stages after placement
-export HOLD_SLACK_MARGIN = 20
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Fill the rows with RVT fillers and decaps only
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+# Final report and stream out, with the engines' layout merged in
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/cluster_layer_rc.tcl
+export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/final.gds)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,fakeram.*|$(MACRO_MASTER))

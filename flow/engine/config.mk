@@ -57,13 +57,34 @@ export SCAN_CHAINS = 4
 # First stages of the synchronizers, which may not end a chain
 export SCAN_SYNC_FIRST = *.stage1$$*
 
-# Routing layers
+# Routing layers. M1 holds the rails and the cells' pins, so signals route
+# on M2 to M6, and the tree on M4 to M6 as the platform sets it.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Clock tree and repair, for the stages after placement. Hold is repaired
-# to 20 ps, which covers the 4 to 6 ps that flat timing across both levels
-# loses inside a block.
-export HOLD_SLACK_MARGIN = 20
+# Clock tree. The limit on skew is in ps and leaves most of the 100 ps
+# allowed across both levels to the top.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_clock_tree.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_SKEW_LIMIT = 30
+export MACRO_CLOCK_PIN = clk
+export SCAN_CLOCK_PORT = clk
+
+# Repair after the tree. Hold is repaired at both corners to 8 ps, which
+# covers the 4 to 6 ps that flat timing across both levels loses inside a
+# block. From here on the RVT delay cells (HB*xp67) are free, because they
+# give about twice the delay of a BUFx2 in two thirds of its area. The other
+# fractional drives stay barred, as the platform has them.
+export REPAIR_DONT_USE_CELLS = $(filter-out *xp*_ASAP7*,$(LEVEL_DONT_USE_CELLS)) \
+  A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJI*xp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2*xp*_ASAP7* \
+  XOR2*xp*_ASAP7* HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_post_cts.tcl
+
+# Views at the typical corner too
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

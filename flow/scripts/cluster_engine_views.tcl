@@ -11,7 +11,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(ENGINE_DEF)
 
 # Time it against its own budgets, with the driving cell taken out so that
-# the arcs hold no port driver that the top would count twice
+# the arcs hold no port driver that the top would count twice. A layout
+# with its clock tree is timed with the tree, so that the view carries the
+# engine's insertion delay.
+if {[info exists ::env(ENGINE_TREE)] && $::env(ENGINE_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ENGINE_VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
