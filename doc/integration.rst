@@ -8,7 +8,7 @@ Cluster in the chip
 
 The cluster is one hard block with its pins on two edges of its spine. The buffer-manager links (cand_*, res_*), clk and rst_n are on the north edge, and APB, pclk, presetn, scan_en, test_mode and the scan chains are on the south edge. Signals route on M1 to M7 inside. M8 and M9 carry the cluster's grid, which expects supply from bumps above it, about one per 50 µm per rail. The static drop budget is 2.5% of the supply for the cluster and 0.5% inside each engine.
 
-Connect clk and pclk from independent sources. The handshake between them needs clk to run at least three times as fast as pclk. Both resets are synchronized inside, so you may drive them from any clock or none.
+Connect clk and pclk from independent sources. The handshake between them needs clk to run at least four times as fast as pclk. Both resets are synchronized inside, so you may drive them from any clock or none.
 
 Programming
 -----------
@@ -39,7 +39,7 @@ Every engine port is registered inside the engine. The engine's constraints carr
 Engine views
 ------------
 
-``make engine-views`` (from ``tools/flow.mk``) writes the engine's hand-off views under build/engine:
+``make -f tools/flow.mk LEVEL=engine views`` writes the engine's hand-off views under build/engine:
 
 ==========================  ==============================================
 File                        Content
@@ -50,11 +50,14 @@ tm_engine_typical.lib       Timing view at TT
 tm_engine_fast.lib          Timing view at FF
 tm_engine.v                 Routed netlist
 tm_engine_slow.spef         Parasitics for the slow corner
+tm_engine_typical.spef      Parasitics for the typical corner
 tm_engine_fast.spef         Parasitics for the fast corner
+tm_engine_func.sdc          Constraints in mode func
+tm_engine_shift.sdc         Constraints in mode shift
 final.gds                   Layout
 ==========================  ==============================================
 
-Each timing view is written in a session of its own, from constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The top's clock tree must meet the engine's clk pin early by the insertion delay that the views give.
+Each timing view is written in a session of its own, from constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The top's clock tree must meet the engine's clk pin early by the insertion delay that the views give: 309 ps at SS, 215 ps at TT and 162 ps at FF for the routed engine of run E5.
 
 Scan
 ----

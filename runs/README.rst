@@ -83,3 +83,14 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - not run
      - 1,916
      - cluster_place.rst
+   * - E5
+     - b03fbca, cd7f6a1
+     - engine
+     - routed, GDS, views, full sign-off
+     - +44.1 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,089
+     - engine_route.rst
