@@ -682,28 +682,37 @@ module tm_engine
     .write_data         (write_data)
   );
 
+  // Arm the checks once a reset has been seen, because a random start can
+  // leave the registered reset high before the first edge
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q !== 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // Sender rules, checked against the operations in flight
   // The request register keeps the fields of the latest operation, which is
   // the one in the earliest occupied stage.
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1)
                    req_valid |-> !(e0_valid | e2_valid | e4_valid | e6_valid))
     else $error("operations an odd number of cycles apart");
 
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1)
                    (req_valid && req_op == OP_CAND && e1_valid) |-> e0_op != OP_CAND)
     else $error("candidates two cycles apart");
 
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1)
                    (req_valid && (req_op == OP_READ || req_op == OP_WRITE))
                    |-> !(e0_valid | e1_valid | e2_valid | e3_valid | e4_valid | e5_valid | e6_valid))
     else $error("table operation with a response outstanding");
 
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1)
                    (req_valid && (e0_valid | e1_valid | e2_valid | e3_valid | e4_valid | e5_valid | e6_valid))
                    |-> !e0_table_op)
     else $error("operation before a table response");
 
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1)
                    (req_valid && (req_op == OP_READ || req_op == OP_WRITE)) |-> req_table <= TBL_PORT_CONFIG)
     else $error("table code %0d out of range", req_table);
 

@@ -345,12 +345,21 @@ module tm_engine_contexts
     end
   end
 
+  // Arm the checks once a reset has been seen, because a random start can
+  // leave the registered reset high before the first edge
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // A context is free for every operation, counting the one leaving E7
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) e0_valid |-> |free)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) e0_valid |-> |free)
     else $error("no free context in E0");
 
   // Each operation issues in the cycle after its words arrive
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) e2_valid |=> e3_context == $past(e2_context))
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) e2_valid |=> e3_context == $past(e2_context))
     else $error("operation did not issue in E3");
 
 endmodule

@@ -41,8 +41,17 @@ module tm_sram_bank #(
     .rd_out  (read_data)
   );
 
+  // Arm the checks once a reset has been seen, because a random start can
+  // leave the registered reset high before the first edge
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // One port only
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && write))
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(read && write))
     else $error("read and write requested in one cycle");
 
 endmodule
