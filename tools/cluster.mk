@@ -86,24 +86,3 @@ power-sources: $(BUILD)/power_sources.toml
 $(BUILD)/power_sources.toml: $(BUILD)/final.def $(CONFIG_FLOW_SCRIPTS)/cluster_power_sources.tcl
 	LEFS="$(LEFS)" DEF=$< SOURCES=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit $(CONFIG_FLOW_SCRIPTS)/cluster_power_sources.tcl
-
-# Clock arrival at every register of both levels, timed flat in laypnr at
-# each corner in a session of its own, from the engine's routed netlist and
-# parasitics and the top's
-ENGINE_HANDOFF ?= $(ROOT)/build/engine
-FLAT_LIBS_slow := $(filter-out %/tm_engine_slow.lib,$(CONFIG_SLOW_LIB_FILES)) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-FLAT_LIBS_fast := $(subst _SS_,_FF_,$(FLAT_LIBS_slow))
-
-.PHONY: flat-clock
-flat-clock: $(BUILD)/flat_clock.txt
-$(BUILD)/flat_clock.txt: $(RESULTS)/6_final.odb $(ENGINE_HANDOFF)/tm_engine.v \
-    $(ENGINE_HANDOFF)/tm_engine_slow.spef $(ENGINE_HANDOFF)/tm_engine_fast.spef \
-    $(CONFIG_FLOW_SCRIPTS)/cluster_flat_clock.tcl
-	$(foreach corner,slow fast, \
-	  LIBS="$(FLAT_LIBS_$(corner))" CORNER=$(corner) SDC=$(FUNC_SDC) \
-	  ENGINE_NETLIST=$(ENGINE_HANDOFF)/tm_engine.v ENGINE_SPEF=$(ENGINE_HANDOFF)/tm_engine_$(corner).spef \
-	  TOP_NETLIST=$(RESULTS)/6_final.v TOP_SPEF=$(RESULTS)/6_final.spef REPORT=$@.$(corner) \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(CONFIG_FLOW_SCRIPTS)/cluster_flat_clock.tcl &&) true
-	cat $@.slow $@.fast > $@
-	cat $@
