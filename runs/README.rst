@@ -94,3 +94,14 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 4,089
      - engine_route.rst
+   * - C3
+     - cd7f6a1
+     - cluster
+     - routed, GDS, full sign-off
+     - +160.9 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 2,098
+     - cluster_route.rst
