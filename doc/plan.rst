@@ -67,7 +67,7 @@ The input register takes a candidate when cand_valid and cand_ready are high, to
 
 A free-running phase bit lets the spine start engine operations only in even cycles, and an engine receives at most one candidate every four cycles. A refresh takes an even slot that no waiting candidate of that engine can use. A table command waits until its engine is empty and holds that engine's candidates meanwhile. The reorder buffer has 32 entries with results in flops and releases its head exactly LAT cycles after acceptance, or when a later result arrives. Results leave through a two-entry output register, so res_ready is registered.
 
-The APB slave keeps TABLE_ADDR and TABLE_DATA in the pclk domain and reaches TICK_SHIFT, REFRESH_PERIOD and the table commands through a four-phase request and acknowledge handshake. Control fields used by the clk domain are clk-domain registers, so a pclk reset leaves them unchanged.
+The APB slave keeps TABLE_ADDR and TABLE_DATA in the pclk domain and reaches TICK_SHIFT, REFRESH_PERIOD and the table commands through a four-phase request and acknowledge handshake. Each request carries a sequence bit that the clk side returns with its answer, so the pclk side completes an access only with the answer to that request, and the clk side never answers one request twice, even when a clk reset drops the acknowledge in the middle of the exchange. Control fields used by the clk domain are clk-domain registers, so a pclk reset leaves them unchanged.
 
 Latency
 -------

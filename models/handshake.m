@@ -1,4 +1,4 @@
--- APB handshake between pclk and clk as built
+-- APB handshake between pclk and clk
 
 const
   -- Fewest clk edges between two pclk edges (8.5 in the design). At 3 a
@@ -28,8 +28,19 @@ const
   DROP_WAITING_COMMAND: true;
   CAPTURE_ON_ARRIVAL: true;
 
-  -- Refuse a request not yet seen low since the clk reset, false as built
-  REFUSE_UNTIL_LOW: false;
+  -- Parts of the fixed scheme, all false for the scheme as first built. The
+  -- request carries the complement of the last answer's sequence bit, and
+  -- only an answer with its own bit completes it.
+  SEQUENCE_TAG: true;
+
+  -- Raise a request only after it has been low for two pclk edges
+  WAIT_BEFORE_RAISE: true;
+
+  -- Ignore a request raised before presetn until it has been seen low
+  IGNORE_AFTER_PRESET: true;
+
+  -- Refuse a request not yet seen low since the clk reset
+  REFUSE_UNTIL_LOW: true;
 
   -- Set false to look past the unstable result after a short clk reset
   CHECK_STABLE_RESULT: true;
@@ -41,15 +52,23 @@ type
   MasterState: enum { M_IDLE, M_SETUP, M_ACCESS };
   ClkState: enum { IDLE, TABLE_WAIT, TABLE_BUSY, ANSWER };
 
-  -- A request level, marked once the clk domain has been in reset while it was high
+  -- A request level with its sequence bit, marked once the clk domain has
+  -- been in reset while it was high
   Level: record
     high: boolean;
     crossed: boolean;
+    sequence: 0..1;
   end;
 
   -- An acknowledge level with the number of its rise, modulo 2
   Acknowledge: record
     high: boolean;
+    rise: 0..1;
+  end;
+
+  -- The sequence bit of the last answer, with the number of that answer
+  Answer: record
+    sequence: 0..1;
     rise: 0..1;
   end;
 
@@ -71,6 +90,9 @@ var
   request_sync: array [0..1] of Level;
   request_seen: boolean;
   low_seen: boolean;
+  presetn_clk_sync: array [0..1] of boolean;
+  preset_settled: boolean;
+  answer_sequence: 0..1;
   echo_sync: array [0..1] of boolean;
   reset_flag: boolean;
   state: ClkState;
@@ -100,6 +122,8 @@ var
   request_kind: Kind;
   request_tag: Tag;
   ack_sync: array [0..1] of Acknowledge;
+  answer_sync: array [0..1] of Answer;
+  request_low: array [0..1] of boolean;
   status_sync: array [0..1] of boolean;
 
   -- Bookkeeping of the current access, never reset
@@ -168,6 +192,7 @@ var
   table_issue: boolean;
   table_response: boolean;
   seen: boolean;
+  fresh: boolean;
   next_state: ClkState;
   next_ack: boolean;
   written: boolean;
@@ -178,7 +203,12 @@ begin
 
   -- Decode from the values before the edge
   seen := request_sync[1].high;
-  arrive := state = IDLE & seen & (request_seen | !WAIT_ONE_CYCLE);
+  fresh := !SEQUENCE_TAG;
+  if SEQUENCE_TAG & seen then
+    fresh := request_sync[1].sequence != answer_sequence;
+  end;
+  arrive := state = IDLE & seen & (request_seen | !WAIT_ONE_CYCLE) & presetn_clk_sync[1]
+    & (preset_settled | !IGNORE_AFTER_PRESET) & fresh;
   refuse := reset_flag | echo_sync[1] | (REFUSE_UNTIL_LOW & !low_seen);
   slot := phase = SLOT_PHASE;
   table_request := state = TABLE_WAIT & open;
@@ -262,6 +292,18 @@ begin
     result_stable := false;
   end;
 
+  -- Answer with the request's sequence bit, which only presetn clears
+  if SEQUENCE_TAG then
+    if !presetn_clk_sync[1] then
+      answer_sequence := 0;
+    elsif next_ack & !ack then
+      answer_sequence := request_sync[1].sequence;
+    end;
+  end;
+  if IGNORE_AFTER_PRESET then
+    preset_settled := presetn_clk_sync[1] & (preset_settled | !seen);
+  end;
+
   if clk_reset | state != TABLE_BUSY then
     abandoned := false;
   elsif !seen then
@@ -273,7 +315,7 @@ begin
   -- Reset flag held until pclk echoes it
   if clk_reset then
     reset_flag := true;
-  elsif echo_sync[1] | !ECHO_RESET_FLAG then
+  elsif (echo_sync[1] & presetn_clk_sync[1]) | !ECHO_RESET_FLAG then
     reset_flag := false;
   end;
 
@@ -307,6 +349,8 @@ begin
   echo_sync[0] := status_sync[1];
   rst_sync[1] := rst_sync[0];
   rst_sync[0] := rst_n;
+  presetn_clk_sync[1] := presetn_clk_sync[0];
+  presetn_clk_sync[0] := presetn;
   if clk_reset then
     MarkCrossed();
   end;
@@ -365,6 +409,7 @@ var
   answer: boolean;
   raise: boolean;
   adopt: boolean;
+  answered: boolean;
   done: boolean;
   pready: boolean;
 begin
@@ -383,15 +428,24 @@ begin
     immediate := status;
     launch := !status;
   end;
+  answered := acked;
+  if SEQUENCE_TAG then
+    answered := request.high & answer_sync[1].sequence = request.sequence;
+  end;
   abort := pending & status;
-  answer := pending & !status & request.high & !orphan & acked;
-  raise := pending & !status & !request.high & !orphan & !acked;
-  adopt := orphan & acked;
+  answer := pending & !status & request.high & !orphan & answered;
+  raise := pending & !status & !request.high & !orphan & !acked
+    & (!WAIT_BEFORE_RAISE | (request_low[0] & request_low[1]));
+  adopt := orphan & answered;
   done := abort | answer;
   pready := pready_q & !preset;
   assert !(immediate & done) "answered twice";
-  if answer & CHECK_STABLE_RESULT then
-    assert result_stable & ack_sync[1].rise = ack_rise "result registers changed under the acknowledge";
+  if answer & !preset & CHECK_STABLE_RESULT then
+    if SEQUENCE_TAG then
+      assert result_stable & answer_sync[1].rise = ack_rise "result registers changed under the acknowledge";
+    else
+      assert result_stable & ack_sync[1].rise = ack_rise "result registers changed under the acknowledge";
+    end;
   end;
 
   -- Master samples the end of its transfer
@@ -442,29 +496,42 @@ begin
   end;
   if preset then
     orphan := false;
-  elsif abort & request.high & ORPHAN_REQUEST then
+  elsif abort & request.high & !orphan & ORPHAN_REQUEST then
     orphan := true;
   elsif adopt then
     orphan := false;
+  end;
+  if WAIT_BEFORE_RAISE then
+    request_low[1] := request_low[0];
+    request_low[0] := !request.high;
   end;
   if preset then
     request.high := false;
   elsif raise then
     request.high := true;
     request.crossed := clk_reset;
+    if SEQUENCE_TAG then
+      request.sequence := 1 - answer_sync[1].sequence;
+    end;
   elsif answer | adopt | (abort & !ORPHAN_REQUEST) then
     request.high := false;
   end;
   if !request.high then
     request.crossed := false;
+    undefine request.sequence;
   end;
 
   -- Synchronizers on the free-running pclk
   ack_sync[1] := ack_sync[0];
   ack_sync[0].high := ack;
   ack_sync[0].rise := ack_rise;
-  if !ack then
+  if !ack | SEQUENCE_TAG then
     ack_sync[0].rise := 0;
+  end;
+  if SEQUENCE_TAG then
+    answer_sync[1] := answer_sync[0];
+    answer_sync[0].sequence := answer_sequence;
+    answer_sync[0].rise := ack_rise;
   end;
   status_sync[1] := status_sync[0];
   status_sync[0] := reset_flag;
@@ -478,7 +545,7 @@ begin
       wait_edges := wait_edges + 1;
     end;
   end;
-  if rst_n & ResetInTransit() then
+  if rst_n & presetn & ResetInTransit() then
     assert report_edges < REPORT_BOUND "clk reset stays reported";
     report_edges := report_edges + 1;
   else
@@ -513,10 +580,14 @@ begin
   for i: 0..1 do
     request_sync[i].high := false;
     request_sync[i].crossed := false;
+    undefine request_sync[i].sequence;
     echo_sync[i] := true;
+    presetn_clk_sync[i] := false;
   end;
   request_seen := false;
   low_seen := false;
+  preset_settled := false;
+  answer_sequence := 0;
   reset_flag := true;
   state := IDLE;
   ack := false;
@@ -543,11 +614,15 @@ begin
   orphan := false;
   request.high := false;
   request.crossed := false;
+  undefine request.sequence;
   request_kind := K_CONTROL;
   request_tag := CLEARED;
   for i: 0..1 do
     ack_sync[i].high := false;
     ack_sync[i].rise := 0;
+    answer_sync[i].sequence := 0;
+    answer_sync[i].rise := 0;
+    request_low[i] := false;
     status_sync[i] := true;
   end;
 

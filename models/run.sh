@@ -95,15 +95,24 @@ check messages "result registers cleared by a clk reset" HOLD_RESULT_THROUGH_RES
 check messages "result of another request" BUSY_LEVEL=false
 check messages "completed without error but not executed\|result of another request" STATUS_UNTIL_RESUMED=false
 
-# APB handshake as built. The first four runs reproduce its known hazards, so
-# each is expected to fail until the RTL changes. The rest start from one clk
-# reset per run without the stability check, where the handshake holds.
-base="CLK_RESETS=1 CHECK_STABLE_RESULT=false"
-check handshake "result registers changed under the acknowledge"
-check handshake "request raised across a clk reset was executed" CHECK_STABLE_RESULT=false
-check handshake "completed without error but not executed" CHECK_STABLE_RESULT=false REFUSE_UNTIL_LOW=true
-check handshake "table write built from registers cleared by presetn" $base CLK_PER_PCLK=3
-check handshake pass $base
+# APB handshake. The scheme as first built lacks the four parts of the fix,
+# and its runs reproduce the hazards that the fix closes.
+built="SEQUENCE_TAG=false WAIT_BEFORE_RAISE=false IGNORE_AFTER_PRESET=false REFUSE_UNTIL_LOW=false"
+check handshake pass
+check handshake "result registers changed under the acknowledge" $built PCLK_RESETS=0
+check handshake "request raised across a clk reset was executed" $built PCLK_RESETS=0 CHECK_STABLE_RESULT=false
+check handshake "completed without error but not executed" $built REFUSE_UNTIL_LOW=true PCLK_RESETS=0 CHECK_STABLE_RESULT=false
+check handshake "table write built from registers cleared by presetn" $built CLK_RESETS=0
+check handshake "table write built from registers cleared by presetn" CLK_PER_PCLK=3
+
+# Each part of the fix removed on its own
+check handshake "result registers changed under the acknowledge" SEQUENCE_TAG=false
+check handshake "completed without error but not executed" WAIT_BEFORE_RAISE=false
+check handshake "table write built from registers cleared by presetn" IGNORE_AFTER_PRESET=false CLK_RESETS=0
+check handshake "request raised across a clk reset was executed" REFUSE_UNTIL_LOW=false
+
+# Other parts of the scheme, from one clk reset per run
+base="CLK_RESETS=1"
 check handshake "request raised across a clk reset was executed" $base ECHO_RESET_FLAG=false
 check handshake "completed without error but not executed" $base NOTE_ABANDONED=false
 check handshake "completed without error but not executed" $base DROP_WAITING_COMMAND=false

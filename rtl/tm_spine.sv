@@ -162,11 +162,13 @@ module tm_spine
   logic [8:0]       apb_table_index;
   logic [63:0]      apb_table_data;
   logic             crossing_request;
+  logic             crossing_sequence;
   logic             crossing_table;
   logic             crossing_write;
   logic             crossing_select;
   logic [13:0]      crossing_value;
   logic             ack;
+  logic             answer_sequence;
   logic             response_error;
   logic [63:0]      word;
   logic             reset_flag;
@@ -527,11 +529,13 @@ module tm_spine
     .done_word        (done_word),
     .busy             (handshake_busy),
     .request          (crossing_request),
+    .request_sequence (crossing_sequence),
     .request_table    (crossing_table),
     .request_write    (crossing_write),
     .request_select   (crossing_select),
     .request_value    (crossing_value),
     .ack              (ack),
+    .answer_sequence  (answer_sequence),
     .response_error   (response_error),
     .response_word    (word),
     .reset_flag       (reset_flag),
@@ -544,6 +548,7 @@ module tm_spine
     .presetn              (presetn),
     .open                 (open),
     .request              (crossing_request),
+    .request_sequence     (crossing_sequence),
     .request_table        (crossing_table),
     .request_write        (crossing_write),
     .request_select       (crossing_select),
@@ -554,6 +559,7 @@ module tm_spine
     .request_data         (apb_table_data),
     .clk_reset_status     (clk_reset_status),
     .ack                  (ack),
+    .answer_sequence      (answer_sequence),
     .response_error       (response_error),
     .word                 (word),
     .reset_flag           (reset_flag),

@@ -9,6 +9,7 @@ module tm_spine_handshake_clk
   input  logic        open,
 
   input  logic        request,
+  input  logic        request_sequence,
   input  logic        request_table,
   input  logic        request_write,
   input  logic        request_select,
@@ -20,6 +21,7 @@ module tm_spine_handshake_clk
   input  logic        clk_reset_status,
 
   output logic        ack,
+  output logic        answer_sequence,
   output logic        response_error,
   output logic [63:0] word,
   output logic        reset_flag,
@@ -53,10 +55,14 @@ module tm_spine_handshake_clk
   state_t      state;
   logic        request_sync;
   logic        request_seen;
+  logic        low_seen;
   logic        presetn_sync;
+  logic        preset_settled;
   logic        echo_sync;
+  logic        fresh;
   logic        arrive;
   logic        refuse;
+  logic        answer;
   logic        abandoned;
   logic [13:0] register_value;
 
@@ -90,7 +96,15 @@ module tm_spine_handshake_clk
       request_seen <= request_sync;
   end
 
-  assign arrive = (state == IDLE) && request_sync && request_seen && presetn_sync;
+  // Ignore a request that was up when presetn came, until it has been seen
+  // low. The pclk side drops it, and taking it would answer it a second time.
+  always_ff @(posedge clk) begin
+    preset_settled <= presetn_sync && (preset_settled || !request_sync);
+  end
+
+  // Take only a request whose sequence bit has not been answered yet
+  assign fresh = (request_sequence != answer_sequence);
+  assign arrive = (state == IDLE) && request_sync && request_seen && presetn_sync && preset_settled && fresh;
 
   // Keep the reset flag up until the pclk side has seen it
   always_ff @(posedge clk) begin
@@ -100,7 +114,15 @@ module tm_spine_handshake_clk
       reset_flag <= 1'b0;
   end
 
-  assign refuse = reset_flag || echo_sync;
+  // Refuse a request that has not been seen low since the clk reset
+  always_ff @(posedge clk) begin
+    if (clk_reset)
+      low_seen <= 1'b0;
+    else if (!request_sync)
+      low_seen <= 1'b1;
+  end
+
+  assign refuse = reset_flag || echo_sync || !low_seen;
 
   // Control register access
   assign write_value = request_value;
@@ -145,6 +167,19 @@ module tm_spine_handshake_clk
         end
       endcase
     end
+  end
+
+  // Return the request's sequence bit with every answer. It survives a clk
+  // reset, so that a request answered before the reset is not answered again.
+  assign answer = !clk_reset
+               && ((state == IDLE && arrive && (refuse || !request_table))
+                || (state == TABLE_BUSY && table_response && !abandoned && request_sync));
+
+  always_ff @(posedge clk) begin
+    if (!presetn_sync)
+      answer_sequence <= 1'b0;
+    else if (answer)
+      answer_sequence <= request_sequence;
   end
 
   // Note a pclk reset that drops the request while the engine works

@@ -17,11 +17,13 @@ module tm_spine_handshake_pclk (
   output logic        busy,
 
   output logic        request,
+  output logic        request_sequence,
   output logic        request_table,
   output logic        request_write,
   output logic        request_select,
   output logic [13:0] request_value,
   input  logic        ack,
+  input  logic        answer_sequence,
   input  logic        response_error,
   input  logic [63:0] response_word,
 
@@ -29,13 +31,16 @@ module tm_spine_handshake_pclk (
   output logic        clk_reset_status
 );
 
-  logic ack_sync;
-  logic pending;
-  logic orphan;
-  logic raise;
-  logic answer;
-  logic abort;
-  logic adopt;
+  logic       ack_sync;
+  logic       answer_sync;
+  logic [1:0] request_low;
+  logic       pending;
+  logic       orphan;
+  logic       answered;
+  logic       raise;
+  logic       answer;
+  logic       abort;
+  logic       adopt;
 
   // Synchronizers stay on the free-running pclk
   tm_sync u_ack_sync (
@@ -44,11 +49,24 @@ module tm_spine_handshake_pclk (
     .q   (ack_sync)
   );
 
+  tm_sync u_answer_sync (
+    .clk (pclk_free),
+    .d   (answer_sequence),
+    .q   (answer_sync)
+  );
+
   tm_sync u_reset_sync (
     .clk (pclk_free),
     .d   (reset_flag),
     .q   (clk_reset_status)
   );
+
+  // Raise a request only after it has been low for two edges. By then the
+  // clk side can no longer answer the previous one, even if a clk reset
+  // dropped ack early, and answer_sync holds its final sequence bit.
+  always_ff @(posedge pclk_free) begin
+    request_low <= {request_low[0], !request};
+  end
 
   // Hold the access for the clk side
   always_ff @(posedge pclk) begin
@@ -61,11 +79,14 @@ module tm_spine_handshake_pclk (
   end
 
   // A clk reset ends the access at once. A request already raised stays up
-  // as an orphan until the clk side refuses it, so it is never executed later.
+  // as an orphan until the clk side answers it, so it is never executed later.
+  // Only an answer that carries the request's own sequence bit counts,
+  // because a clk reset can drop ack before the four-phase return.
+  assign answered = request && (answer_sync == request_sequence);
   assign abort = pending && clk_reset_status;
-  assign answer = pending && !clk_reset_status && request && !orphan && ack_sync;
-  assign raise = pending && !clk_reset_status && !request && !orphan && !ack_sync;
-  assign adopt = orphan && ack_sync;
+  assign answer = pending && !clk_reset_status && !orphan && answered;
+  assign raise = pending && !clk_reset_status && !request && !orphan && !ack_sync && (&request_low);
+  assign adopt = orphan && answered;
 
   assign done = abort || answer;
   assign done_error = abort || response_error;
@@ -90,10 +111,16 @@ module tm_spine_handshake_pclk (
       request <= 1'b0;
   end
 
+  // Tag the request so that the clk side sees it as new
+  always_ff @(posedge pclk) begin
+    if (raise)
+      request_sequence <= !answer_sync;
+  end
+
   always_ff @(posedge pclk) begin
     if (preset)
       orphan <= 1'b0;
-    else if (abort && request)
+    else if (abort && request && !orphan)
       orphan <= 1'b1;
     else if (adopt)
       orphan <= 1'b0;

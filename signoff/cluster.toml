@@ -78,14 +78,16 @@ scheme = "synchroniser"
 from = [
   "u_spine.u_handshake_pclk.request",
   "u_spine.u_handshake_clk.ack",
+  "u_spine.u_handshake_clk.answer_sequence",
   "u_spine.u_handshake_clk.reset_flag",
   "u_spine.u_handshake_pclk.u_reset_sync.stage2",
 ]
-reason = "four-phase request and acknowledge, the clk reset flag that sets STATUS.CLK_RESET, and its echo back to the clk side, each through a two-flop synchronizer"
+reason = "four-phase request and acknowledge, the sequence bit of the last answer, the clk reset flag that sets STATUS.CLK_RESET, and its echo back to the clk side, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = [
+  "u_spine.u_handshake_pclk.request_sequence",
   "u_spine.u_handshake_pclk.request_table",
   "u_spine.u_handshake_pclk.request_write",
   "u_spine.u_handshake_pclk.request_select",
@@ -95,9 +97,9 @@ from = [
   "u_spine.u_apb.table_index",
   "u_spine.u_apb.table_data",
 ]
-reason = "the access and the table address and data are held while the request is up, and the clk side takes them only once the synchronized request is seen"
+reason = "the access, its sequence bit and the table address and data are held while the request is up, and the clk side takes them only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_handshake_clk.word", "u_spine.u_handshake_clk.response_error"]
-reason = "the answer is held while the acknowledge is up, and the pclk side takes it only once the synchronized acknowledge is seen"
+reason = "the answer is written with the sequence bit and held until the next request, and the pclk side takes it only once the synchronized sequence bit matches its request"
