@@ -1,0 +1,21 @@
+name,figure,value
+engine,bench_candidates_per_kcycle,1000
+engine,bench_cycles,26479
+engine,bench_idle_end_ns,31134
+engine,bench_idle_start_ns,27606
+engine,bench_latency_cycles,16
+engine,bench_load_end_ns,27582
+engine,bench_load_start_ns,18174
+engine,bench_random_candidates_per_kcycle,717
+engine,cell_area_um2,4089.05
+engine,core_area_um2,16608.6
+engine,die_area_um2,16890.5
+engine,excepted_endpoints,0
+engine,exceptions,4
+engine,hold_slack_ns,0.012036
+engine,period_ns,1.176
+engine,power_mw,29.0492
+engine,setup_slack_ns,0.044086
+engine,synth_cells,20208
+engine,timed_endpoints,24068
+engine,wire_length_um,219229
