@@ -32,7 +32,10 @@
       "+test=idle",
       "+test=clk_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=refresh",
+      "+test=clk_reset_table",
+      "+test=apb_reset_table"
     ]
   },
   "spec": "doc/interface.rst",

@@ -358,8 +358,11 @@ module tm_engine_contexts
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) e0_valid |-> |free)
     else $error("no free context in E0");
 
-  // Each operation issues in the cycle after its words arrive
-  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) e2_valid |=> e3_context == $past(e2_context))
+  // Each operation issues in the cycle after its words arrive. Require the
+  // reset high in both cycles, because a one-cycle reset clears E3 between
+  // them and some simulators test the disable only at the end of the attempt.
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+                   (e2_valid && rst_n === 1'b1) |=> (rst_n !== 1'b1) || (e3_context == $past(e2_context)))
     else $error("operation did not issue in E3");
 
 endmodule

@@ -18,9 +18,10 @@ module tm_spine_reset (
     .q   (rst_sync_n)
   );
 
-  // Close the links straight from the synchronizer. The spine's own flops take
-  // the reset from one more register, so that the synchronizer drives few loads.
-  assign link_enable = rst_sync_n;
+  // Close the links straight from the synchronizer, and keep them closed while
+  // the spine's own flops take the reset from one more register. A reset of one
+  // cycle would otherwise reopen the links before those flops are cleared.
+  assign link_enable = rst_sync_n && !clk_reset;
 
   always_ff @(posedge clk) begin
     clk_reset <= !rst_sync_n;

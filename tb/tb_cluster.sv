@@ -415,10 +415,11 @@ module tb_cluster;
     if (clk_reset_acted && cycle >= judge_from_cycle) begin
       if (res_valid !== 1'b0)
         fail($sformatf("res_valid is %b during a clk reset or restamp pass", res_valid));
-      if (cand_ready === 1'b1 && rst_n === 1'b1 && !flush_pending)
+      if (cand_ready === 1'b1 && rst_n === 1'b1 && !flush_pending && cycle - rst_rise_cycle >= RESTAMP_MIN_CYCLES)
         start_epoch();
       else if (cand_ready !== 1'b0)
-        fail($sformatf("cand_ready is %b during a clk reset", cand_ready));
+        fail($sformatf("cand_ready is %b during a clk reset or its restamp pass (rst_n fell in cycle %0d, rose in %0d)",
+                       cand_ready, rst_fall_cycle, rst_rise_cycle));
     end
 
     // Normal operation
@@ -686,14 +687,10 @@ module tb_cluster;
                            || level == 2 && node_index == race_port);
   endfunction
 
-  // Issue TABLE_CMD, holding the engine in the latency bookkeeping meanwhile
-  task automatic serve_command(input int command, input int engine, output longint start_cycle,
-                               output longint tick_low);
-    bit [31:0] unused;
-    bit error;
-    int waits;
-    bit abandoned;
-    start_cycle = cycle;
+  // Hold the engine in the latency bookkeeping until a table command ends,
+  // and return the oldest tick that the command can take
+  function automatic longint hold_engine(int engine);
+    longint tick_low;
     tick_low = now_tick();
     foreach (pending[position])
       if (int'(pending[position].data[26:25]) == engine && !tm_ref_model::misrouted(pending[position].data)) begin
@@ -704,6 +701,18 @@ module tb_cluster;
       end
     hold_from[engine] = cycle - 4;
     hold_until[engine] = NEVER;
+    return tick_low;
+  endfunction
+
+  // Issue TABLE_CMD, holding the engine in the latency bookkeeping meanwhile
+  task automatic serve_command(input int command, input int engine, output longint start_cycle,
+                               output longint tick_low);
+    bit [31:0] unused;
+    bit error;
+    int waits;
+    bit abandoned;
+    start_cycle = cycle;
+    tick_low = hold_engine(engine);
     apb_do_transfer(1'b1, REG_TABLE_CMD, 32'(command), unused, error, waits, abandoned);
     hold_until[engine] = cycle + COMMAND_SETTLE_CYCLES;
     if (abandoned)
@@ -1604,15 +1613,40 @@ module tb_cluster;
       send(candidate(hot_queue[number % 32], hot_group[number % 16], hot_port, random_range(64, 1518)));
     drain();
 
-    note("eight candidates to engine 0 in eight cycles with res_ready low for 40");
-    @(posedge clk);
-    want_res_ready = 1'b0;
-    for (int number = 0; number < 8; number++)
-      send(candidate(hot_queue[number], hot_group[number], hot_port, random_range(64, 1518)));
-    wait_cycle(res_ready_low_cycle + 40);
-    want_res_ready = 1'b1;
+    note("engine 0 offered a candidate every cycle, res_ready low for 40 cycles and then for 200");
+    outstanding_max = 0;
+    fork
+      for (int number = 0; number < 160; number++)
+        send(candidate(hot_queue[number % 32], hot_group[number * 3 % 16], hot_port, random_range(64, 1518)));
+      begin
+        clk_cycles(20);
+        want_res_ready = 1'b0;
+        clk_cycles(40);
+        want_res_ready = 1'b1;
+        clk_cycles(60);
+        want_res_ready = 1'b0;
+        clk_cycles(200);
+        want_res_ready = 1'b1;
+      end
+    join
     drain();
     note($sformatf("at most %0d results outstanding", outstanding_max));
+
+    // One engine takes a candidate every four cycles, so only the long stall fills the reorder buffer
+    if (outstanding_max < ROB_DEPTH - DISPATCH_DEPTH)
+      fail($sformatf("cand_ready held back with only %0d results outstanding", outstanding_max));
+
+    // A table command stops the engine taking candidates, which fills its dispatch queue from the link alone
+    note("engine 0 offered a candidate every cycle while table reads hold it");
+    fork
+      for (int number = 0; number < 120; number++)
+        send(candidate(hot_queue[number % 32], hot_group[number * 5 % 16], hot_port, random_range(64, 1518)));
+      for (int number = 0; number < 4; number++) begin
+        clk_cycles(30);
+        node_check(2, pool[2][0][number % pool_size[2]], 1'b1);
+      end
+    join
+    drain();
 
     node_check(2, hot_port, 1'b0);
     node_check(0, hot_queue[0], 1'b0);
@@ -2095,6 +2129,404 @@ module tb_cluster;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Candidates on the refresh walker's nodes, and across pass starts
+
+  localparam int WALK_BASE = 100;
+  localparam int WALK_SPAN = 9;
+
+  // A refresh with walker index WALK_BASE + position touches exactly these three nodes
+  function automatic int walk_node(int level, int engine, int position);
+    int size;
+    size = tm_ref_model::level_size(level);
+    return engine * size + (WALK_BASE + position) % size;
+  endfunction
+
+  function automatic bit [47:0] walk_candidate(int engine, int position, int length);
+    return candidate(walk_node(0, engine, position), walk_node(1, engine, position), walk_node(2, engine, position),
+                     length);
+  endfunction
+
+  task automatic run_refresh();
+    int count;
+    longint late_before;
+    longint exact_before;
+    start_run(0, 0);
+    note("REFRESH_PERIOD 0, so refresh passes run back to back");
+
+    // Demand above the rates keeps tokens below burst, so that every refill shows in them
+    note($sformatf("setting up %0d queues, groups and ports on each engine", WALK_SPAN));
+    for (int engine = 0; engine < 4; engine++)
+      for (int position = 0; position < WALK_SPAN; position++)
+        for (int level = 0; level < 3; level++) begin
+          longint rate;
+          longint burst;
+          longint quantum;
+          int deficit;
+          rate = longint'(random_range(12 * int'(FRACTION), 16 * int'(FRACTION)));
+          burst = random_range(2000, 3000);
+          quantum = random_range(500, 1500);
+          deficit = random_range(150000, 250000);
+          node_setup(level, walk_node(level, engine, position), config_word(rate, burst, quantum),
+                     state_word(TOKENS_FULL, deficit));
+        end
+
+    // Each candidate of an engine leaves one even slot to the walker, which then steps one index
+    // while the candidates step two positions. Every crossing of the window therefore puts a
+    // refresh at each distance from a candidate on the same nodes, two cycles behind it included.
+    count = 6144;
+    void'($value$plusargs("candidates=%d", count));
+    note($sformatf("%0d candidates stepping through the window against the walker, port[5:4] rotating", count));
+    clk_cycles(COMMAND_SETTLE_CYCLES + 8);
+    late_before = late_count;
+    for (int number = 0; number < count; number++)
+      send(walk_candidate(number % 4, number / 4 * 2 % WALK_SPAN, random_range(300, 1200)));
+    drain();
+    if (late_count != late_before)
+      fail($sformatf("%0d results were later than LAT while the walkers ran", late_count - late_before));
+
+    note("reading back every window node");
+    for (int engine = 0; engine < 4; engine++)
+      for (int position = 0; position < WALK_SPAN; position++)
+        for (int level = 0; level < 3; level++)
+          node_check(level, walk_node(level, engine, position), 1'b0);
+
+    note("single candidates to idle engines across pass starts, accepted in either phase");
+    clk_cycles(COMMAND_SETTLE_CYCLES + 8);
+    late_before = late_count;
+    exact_before = exact_count;
+    for (int number = 0; number < 4000; number++) begin
+      int position;
+      clk_cycles(random_range(0, 2));
+      position = random_range(0, WALK_SPAN - 1);
+      send(walk_candidate(number % 4, position, random_range(300, 1200)));
+    end
+    drain();
+    if (late_count != late_before)
+      fail($sformatf("%0d single candidates were later than LAT", late_count - late_before));
+    note($sformatf("%0d results at exactly LAT", exact_count - exact_before));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One-cycle clk resets against clk-domain accesses
+
+  task automatic short_clk_reset();
+    @(posedge clk);
+    want_rst_n = 1'b0;
+    @(posedge clk);
+    want_rst_n = 1'b1;
+    clk_cycles(RESET_OUTPUT_EDGES + 2);
+  endtask
+
+  task automatic run_clk_reset_table();
+    int delay_list [8];
+    int node_index;
+    int read_node;
+    int answered;
+    int refused;
+    bit [63:0] new_word;
+    bit [63:0] marker;
+    bit [63:0] word;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit error;
+    bit read_error;
+    bit abandoned;
+    int waits;
+
+    start_run();
+    pool_setup(2, 2, 2, 50, 100, 100);
+
+    // A write waiting for the restamp pass has not reached its engine, so the pulse must drop it
+    note("one-cycle rst_n pulse while a table write waits for the restamp pass");
+    delay_list = '{0, 2, 4, 7, 11, 17, 30, 60};
+    foreach (delay_list[number]) begin
+      longint tokens;
+      node_index = reserved(0, number % 4, number / 4);
+      tokens = longint'(random_range(1000, 9000)) * FRACTION;
+      node_setup(0, node_index, config_word(0, 20000, 300), state_word(tokens, random_range(100, 9000)));
+      new_word = state_word(TOKENS_FULL, 60000 + number);
+      clk_reset_pulse(4);
+      wait_clk_status(1'b0);
+      load_table_registers(number % 4, 0, node_index % 512, new_word, 1'b1);
+      fork
+        apb_transfer(1'b1, REG_TABLE_CMD, 2, unused, error, waits, abandoned);
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+          clk_cycles(delay_list[number]);
+          short_clk_reset();
+        end
+      join
+      if (epoch_started)
+        fail("bench: restamp pass over before the pulse");
+      if (abandoned || !error)
+        fail($sformatf("table write waiting for the restamp pass, rst_n pulse %0d cycles into it: pslverr %b",
+                       delay_list[number], error));
+      wait_clk_status(1'b0);
+      node_check(0, node_index, 1'b0);
+    end
+
+    // Marker words in TABLE_DATA tell a refused read from one that answered
+    note("rst_n pulse of two or three cycles swept across a table read");
+    read_node = pool[2][2][0];
+    answered = 0;
+    refused = 0;
+    for (int delay = 0; delay <= 60; delay++) begin
+      wait_epoch();
+      marker = {16'hC0DE, 16'(delay), 16'h5EED, 16'(delay)};
+      load_table_registers(2, 5, read_node % 16, marker, 1'b1);
+      fork
+        apb_transfer(1'b1, REG_TABLE_CMD, 1, unused, error, waits, abandoned);
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+          clk_cycles(delay);
+          clk_reset_pulse(2 + delay % 2);
+        end
+      join
+      reg_access(1'b0, REG_TABLE_DATA_LO, '0, low, 1'b0, 0);
+      reg_access(1'b0, REG_TABLE_DATA_HI, '0, high, 1'b0, 0);
+      shadow_lo = low;
+      shadow_hi = high;
+      word = {high, low};
+      if (abandoned) begin
+        fail("table read abandoned by a clk reset");
+      end else if (error) begin
+        refused++;
+        if (word !== marker)
+          fail($sformatf("table read refused with rst_n %0d cycles into it, but TABLE_DATA changed from %016h to %016h",
+                         delay, marker, word));
+      end else begin
+        answered++;
+        if (word !== model.config_word[2][read_node])
+          fail($sformatf("table read answered with rst_n %0d cycles into it: word %016h, expected %016h",
+                         delay, word, model.config_word[2][read_node]));
+      end
+      wait_clk_status(1'b0);
+    end
+    note($sformatf("%0d reads answered, %0d refused", answered, refused));
+    if (answered == 0 || refused == 0)
+      fail("bench: the sweep did not cross the answer of the table read");
+
+    // Each pulse returns TICK_SHIFT to 0, so a refused write must leave it there
+    note("one-cycle rst_n pulse, then a TICK_SHIFT write at each pclk offset");
+    answered = 0;
+    refused = 0;
+    for (int phase = 0; phase < 9; phase++)
+      for (int offset = 0; offset < 5; offset++) begin
+        int value;
+        bit [31:0] expected;
+        value = 1 + (phase * 5 + offset) % 10;
+        @(posedge pclk);
+        clk_cycles(phase);
+        @(posedge clk);
+        want_rst_n = 1'b0;
+        @(posedge clk);
+        want_rst_n = 1'b1;
+        repeat (offset + 1) @(negedge pclk);
+        apb_edge_time = $realtime;
+        apb_transfer(1'b1, REG_TICK_SHIFT, 32'(value), unused, error, waits, abandoned);
+        if (abandoned)
+          fail("TICK_SHIFT write abandoned by a clk reset");
+        expected = error ? 32'(TICK_SHIFT_RESET) : 32'(value);
+        if (error)
+          refused++;
+        else
+          answered++;
+
+        apb_transfer(1'b0, REG_TICK_SHIFT, '0, data, read_error, waits, abandoned);
+        if (!abandoned && !read_error && data !== expected)
+          fail($sformatf("TICK_SHIFT write of %0d at pclk offset %0d, phase %0d: pslverr %b, next read gave %0d",
+                         value, offset, phase, error, data));
+        wait_clk_status(1'b0);
+        reg_expect(REG_TICK_SHIFT, expected);
+        reg_expect(REG_REFRESH_PERIOD, 32'(REFRESH_PERIOD_RESET));
+        if (epoch_started)
+          fail("bench: restamp pass over before the TICK_SHIFT checks");
+        tick_shift = int'(expected);
+      end
+    note($sformatf("%0d writes answered, %0d refused", answered, refused));
+    if (answered == 0 || refused == 0)
+      fail("bench: the offsets did not cross the end of the clk reset");
+
+    note("traffic at the TICK_SHIFT left by the last write");
+    wait_epoch();
+    traffic(1000, 1'b1, 1'b1);
+    drain();
+
+    note("one-cycle rst_n pulse in full traffic");
+    sentinel_setup();
+    traffic_stop = 1'b0;
+    fork
+      known_traffic();
+      begin
+        clk_cycles(300);
+        fork
+          short_clk_reset();
+          arm_sentinel();
+        join
+        wait_epoch();
+        @(posedge clk);
+        if (first_accept_cycle != epoch_cycle)
+          fail("first candidate after the one-cycle reset not accepted in the first cycle of cand_ready");
+        pool_repair();
+        clk_cycles(500);
+        traffic_stop = 1'b1;
+      end
+    join
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB resets against waiting table commands
+
+  // Issue TABLE_CMD and pull presetn low a number of pclk cycles after the setup phase
+  task automatic command_under_apb_reset(input int command, input int engine, input int delay,
+                                         output bit abandoned, output longint tick_low);
+    bit [31:0] unused;
+    bit error;
+    int waits;
+    tick_low = hold_engine(engine);
+    fork
+      apb_transfer(1'b1, REG_TABLE_CMD, 32'(command), unused, error, waits, abandoned);
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (delay) @(posedge pclk);
+        apb_reset_pulse(4);
+      end
+    join
+    hold_until[engine] = cycle + COMMAND_SETTLE_CYCLES;
+    if (!abandoned)
+      note($sformatf("TABLE_CMD %0d ended with pslverr %b before presetn acted", command, error));
+    wait_apb_reset_end();
+  endtask
+
+  task automatic run_apb_reset_table();
+    bit [63:0] new_word;
+    int read_node;
+    bit abandoned;
+    longint tick_low;
+
+    start_run(5);
+    note("TICK_SHIFT 5 from the restamp pass");
+    pool_setup(4, 2, 2, 100, 200, 200);
+    for (int member = 0; member < pool_size[0]; member++)
+      if (pool[0][0][member] == 0 || pool[0][0][member] == 7)
+        fail("bench: traffic uses queue 0 or 7 of engine 0");
+
+    // A command built from the cleared TABLE_ADDR and data would write zeros to queue 0 of engine 0
+    node_setup(0, 0, config_word(0, 20000, 300), state_word(12345 * FRACTION, 4321));
+    node_setup(0, 7, config_word(0, 20000, 300), state_word(2222 * FRACTION, 1111));
+    read_node = pool[2][0][0];
+
+    // Offer one candidate to engine 0 later each time, so that the write waits longer or shorter
+    // for the engine, and pull presetn low before, as or after the command reaches the clk side
+    note("presetn while a table write to queue 7 waits for a busy engine");
+    for (int delay = 6; delay <= 16; delay++) begin
+      new_word = state_word(longint'(3000 + delay) * FRACTION, 500 + delay);
+      load_table_registers(0, 0, 7, new_word, 1'b1);
+      fork
+        command_under_apb_reset(2, 0, delay % 3, abandoned, tick_low);
+        begin
+          wait (apb_psel === 1'b1);
+          clk_cycles(delay);
+          send(pool_candidate(0, random_range(64, 1518)));
+        end
+      join
+      node_check(0, 0, 1'b0);
+      check_state_either(0, 7, new_word, tick_low, now_tick());
+    end
+    drain();
+
+    note("presetn while a table read waits for a busy engine, then TICK_SHIFT at once");
+    traffic_stop = 1'b0;
+    fork
+      known_traffic();
+      begin
+        clk_cycles(200);
+        for (int number = 0; number < 4; number++) begin
+          load_table_registers(0, 5, read_node % 16, '0, 1'b0);
+          command_under_apb_reset(1, 0, number % 2, abandoned, tick_low);
+          reg_expect(REG_TICK_SHIFT, 5);
+          reg_expect(REG_TABLE_DATA_LO, 0, 1'b0, 0);
+          reg_expect(REG_TABLE_DATA_HI, 0, 1'b0, 0);
+          clk_cycles(100);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    drain();
+    reg_expect(REG_TABLE_DATA_LO, 0, 1'b0, 0);
+
+    // The restamp pass holds a command for about 1,000 cycles, well past presetn
+    note("presetn while a table write to queue 7 waits for the restamp pass");
+    new_word = state_word(4444 * FRACTION, 2468);
+    clk_reset_pulse(4);
+    wait_clk_status(1'b0);
+    set_tick_shift(5);
+    load_table_registers(0, 0, 7, new_word, 1'b1);
+    command_under_apb_reset(2, 0, 1, abandoned, tick_low);
+    if (!abandoned)
+      fail("bench: table write ended before presetn acted");
+    node_check(0, 0, 1'b0);
+    if (!epoch_started)
+      fail("bench: restamp pass still running after the read-back");
+    check_state_either(0, 7, new_word, 0, now_tick());
+
+    // The pass ends a fixed number of cycles after rst_n rises, and the command issues about
+    // 13 ns later, once the last restamp operations have left the engine. Releasing rst_n one
+    // clk cycle later each time moves that issue across the pclk edge at which presetn clears
+    // TABLE_ADDR and the data, 55 ns after the setup phase.
+    note("presetn clearing a waiting table write as the restamp pass ends");
+    for (int shift = 0; shift < 10; shift++) begin
+      realtime pass_end;
+      new_word = state_word(longint'(5000 + shift) * FRACTION, 700 + shift);
+      @(posedge pclk);
+      @(posedge clk);
+      want_rst_n = 1'b0;
+      clk_cycles(4 + shift);
+      want_rst_n = 1'b1;
+      pass_end = $realtime + (real'(last_restamp_cycles) + 0.5) * clk_period_ns;
+      clk_cycles(RESET_OUTPUT_EDGES + 2);
+      repeat (4) @(posedge pclk);
+      wait_clk_status(1'b0);
+      set_tick_shift(5);
+      load_table_registers(0, 0, 7, new_word, 1'b1);
+      do
+        @(negedge pclk);
+      while ($realtime + PCLK_PERIOD_NS + 55.0 <= pass_end + 17.0);
+      apb_edge_time = $realtime;
+      command_under_apb_reset(2, 0, 2, abandoned, tick_low);
+      node_check(0, 0, 1'b0);
+      check_state_either(0, 7, new_word, 0, now_tick());
+    end
+
+    note("presetn while a table read waits for the restamp pass, then TICK_SHIFT at once");
+    clk_reset_pulse(4);
+    wait_clk_status(1'b0);
+    set_tick_shift(5);
+    load_table_registers(0, 5, read_node % 16, '0, 1'b0);
+    command_under_apb_reset(1, 0, 1, abandoned, tick_low);
+    if (!abandoned)
+      fail("bench: table read ended before presetn acted");
+    reg_expect(REG_TICK_SHIFT, 5);
+    if (epoch_started)
+      fail("bench: restamp pass over before the TICK_SHIFT read");
+    reg_expect(REG_TABLE_DATA_LO, 0, 1'b0, 0);
+    reg_expect(REG_TABLE_DATA_HI, 0, 1'b0, 0);
+    wait_epoch();
+    clk_cycles(100);
+    reg_expect(REG_TABLE_DATA_LO, 0, 1'b0, 0);
+    reg_expect(REG_TABLE_DATA_HI, 0, 1'b0, 0);
+    node_check(2, read_node, 1'b1);
+
+    note("traffic after the resets at TICK_SHIFT 5");
+    traffic(1000, 1'b1, 1'b1);
+    drain();
+    reg_expect(REG_TICK_SHIFT, 5);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2111,6 +2543,9 @@ module tb_cluster;
       "clk_reset": run_clk_reset();
       "apb_reset": run_apb_reset();
       "apb": run_apb();
+      "refresh": run_refresh();
+      "clk_reset_table": run_clk_reset_table();
+      "apb_reset_table": run_apb_reset_table();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
