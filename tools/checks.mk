@@ -92,3 +92,25 @@ power-fails: $(CELL_MODELS) $(POWER_BUILD)/share/workload.power
 
 $(POWER_BUILD)/share/workload.power:
 	@echo "checks: FAIL run 'power' first, for the workload's power"; exit 1
+
+# Four-state reset check of the RTL: no control output of the cluster may be
+# unknown once reset has acted, from an unknown start
+XCHECK_BUILD := $(CHECK_BUILD)/xcheck
+XCHECK_RTL := $(foreach file,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_ROOT)/design.json),$(sort $(wildcard $(CHECK_ROOT)/$(file))))
+XCHECK_FILES := $(XCHECK_RTL) $(CHECK_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(CHECK_ROOT)/tb/models/fakeram_256x64.sv $(CHECK_ROOT)/tests/xcheck/xcheck_cluster.sv
+XCHECK_SIMULATOR := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps
+
+.PHONY: xcheck xcheck-fails
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_BUILD)/files.f
+	cd $(XCHECK_BUILD) && $(XCHECK_SIMULATOR) -f files.f --top xcheck_cluster 2>&1 | tee xcheck.log
+
+# The same check with reset never applied must fail
+xcheck-fails:
+	@mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_BUILD)/files.f
+	cd $(XCHECK_BUILD) && if $(XCHECK_SIMULATOR) -f files.f --top xcheck_cluster +no_reset > xcheck_fails.log 2>&1; then \
+	  echo "xcheck-fails: FAIL the check passed without a reset"; exit 1; fi
+	@echo "xcheck-fails: the check failed without a reset, as it must"
