@@ -11,17 +11,18 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk THREADS=$(THREADS)
 
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
-  vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails own-checks clean
+  vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
+  own-checks signoff clean
 
 all: place
 
 # Tests run by continuous integration
-test: bench place equiv early check-floorplan check-floorplan-fails
+test: bench place equiv early check-floorplan check-floorplan-fails xcheck xcheck-fails
 	@echo "test: all steps passed"
 
 # Function checks of the sign-off command: lock, design, bench and mutants
 bench:
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/cluster.bench
 
 # Protocol models, run outside continuous integration
@@ -100,13 +101,26 @@ ir-sum-fails:
 # Scan shift through every chain, and idle power against the workload's
 CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
 
-scan scan-fails power power-fails:
+scan scan-fails power power-fails xcheck xcheck-fails:
 	$(CHECK_MAKE) $@
 
 # Own checks of the targets that sign-off does not measure
 own-checks:
-	$(MAKE) -k flat-timing skew vt-share ir-sum scan power \
-	  flat-timing-fails skew-fails vt-share-fails ir-sum-fails scan-fails power-fails
+	$(MAKE) -k check-floorplan flat-timing skew vt-share ir-sum scan power xcheck \
+	  check-floorplan-fails flat-timing-fails skew-fails vt-share-fails ir-sum-fails \
+	  scan-fails power-fails xcheck-fails
+
+# Every level from the RTL to GDS, the sign-off command at each level, and the
+# own checks. Outside continuous integration; a failure is the next work.
+signoff:
+	failed=""; \
+	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
+	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(THREADS) || failed="$$failed engine-signoff"; \
+	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources || failed="$$failed cluster-layout"; \
+	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(THREADS) || failed="$$failed cluster-signoff"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 clean:
 	rm -rf build/engine build/cluster build/signoff build/lead

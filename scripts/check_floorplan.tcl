@@ -284,6 +284,39 @@ if {$level eq "engine"} {
     pass "every signal pin on the east edge"
   }
 
+  # Compare the order along the edge, north to south, with the integration notes
+  set order {resp_valid resp_op resp_rob resp_grant resp_token_short resp_deficit_short resp_rdata
+    req_valid req_op req_rob req_table req_queue clk rst_n req_length now_tick req_group req_port
+    req_wdata scan_en test_mode scan_in scan_out}
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend placed [list [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName]]
+  }
+  set groups {}
+  set previous_bit ""
+  set bus_wrong 0
+  foreach entry [lsort -integer -decreasing -index 0 $placed] {
+    set name [lindex $entry 1]
+    set group $name
+    set bit ""
+    regexp {^([A-Za-z_]+)\[([0-9]+)\]$} $name -> group bit
+    if {[lindex $groups end] ne $group} {
+      lappend groups $group
+    } elseif {$bit ne "" && $previous_bit ne "" && $bit != $previous_bit - 1} {
+      incr bus_wrong
+    }
+    set previous_bit $bit
+  }
+  if {[join $groups " "] ne [join $order " "]} {
+    fail "pin order north to south is {$groups}"
+  } elseif {$bus_wrong > 0} {
+    fail "$bus_wrong bus bits out of order from the top bit down"
+  } else {
+    pass "pin order north to south matches the integration notes, buses from the top bit down"
+  }
+
   puts "routing layers"
   set top [setting MAX_ROUTING_LAYER]
   if {$top ne "M6"} {
