@@ -189,6 +189,20 @@ Idle power
 
 At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in SLVT. Flops and clock buffers are therefore RVT, LVT and SLVT go only on paths that need them, and SLVT stays near 10% of cells against the limit of 25%. With about 14 mW of standard-cell power at full load, leakage is then near 0.9 mW, about 6% of full load. When the cluster is idle, the root gates stop the spine and engine trees, and only the time base, the walkers and the synchronizers keep toggling. Refresh passes of all engines run together as one burst. At the operating TICK_SHIFT of 10, one pass of about 1,030 cycles runs every 2^14 ticks (about 19.7 ms), so refresh adds little, and idle power is expected near 7% of full load against the limit of 15%.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3dfb2c3. A later change needs a reason from a report, a review or a failing test, and is recorded in the runs. The outlines that the specification's utilization gives from the frozen RTL are:
+
+==========  ==========================  ==========================  ============
+Level       Core (µm)                   Die (µm)                    Die area
+==========  ==========================  ==========================  ============
+engine      113.076 × 146.880 at 54.1%  114.156 × 147.960           16,891 µm²
+cluster     252.342 × 300.240           254.502 × 302.400           76,961 µm²
+==========  ==========================  ==========================  ============
+
+The engine's core follows from its synthesized standard-cell area (3,360 µm² by the cells' outlines) and the 5,618 µm² of SRAM at 54% and 1:1.3. The cluster's die follows from four engines, a spine 24.0 µm wide and a channel of 4.3 µm between the engine rows, with a margin of 1.08 µm. The die is 302 µm tall against about 290 µm at plan, because the engine came out 148 µm tall against 142 µm.
+
 Test
 ----
 

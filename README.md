@@ -2,52 +2,60 @@
 
 Carson-TM is the hierarchical scheduler and shaper cluster of one traffic direction of an access-network processor. It takes one dequeue candidate per cycle from the buffer manager, checks and charges token buckets and deficit counters at the queue, subscriber-group and port levels, and returns grant or defer in request order. Four mirrored hardened engines (`tm_engine`, eight 256x64 SRAMs each) sit around a spine (`tm_spine`) in the top level `tm_cluster`, built in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-<img src="doc/images/cluster_placed.png" width="240" alt="Placed cluster: four engines around the spine">
-<img src="doc/images/engine_placed.png" width="200" alt="Placed engine: SRAM bands north and south, logic between">
+<img src="doc/images/cluster_final.png" width="260" alt="Routed cluster: four engines around the spine">
+<img src="doc/images/engine_final.png" width="200" alt="Routed engine: SRAM bands north and south, logic between">
 
-The design is **not signed off**. Both levels are placed at 1176 ps; the clock tree, routing and the full sign-off run are open.
+The design is **not signed off**. Both levels are routed to GDS and meet timing, drop, DRC and LVS at sign-off; the open items are listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
-Figures come from the runs named, on commit c42dc38 unless the run says otherwise. Runs are listed in [runs/README.rst](runs/README.rst).
+Runs are listed in [runs/README.rst](runs/README.rst), each with its commit. Sign-off figures come from the `signoff` command; the others from the project's own checks named in the last column.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS | 850 MHz (1176 ps) | engine placed WNS +93.7 ps, TNS 0; top placed WNS +127.3 ps, TNS 0 | E4, C2 |
-| Hold at FF (placed, ideal clocks) | ≥ 0 | engine −15.2 ps (repaired at the clock tree, open); top +3.3 ps | E4, C2 |
-| Throughput, ports rotating | 1,000 candidates per 1,000 cycles | see bench | bench workload |
-| Latency | ≤ 18 cycles | LAT = 16 by design; see bench | bench workload |
-| Engine cells | about 22,000 | 20,216 synthesized at THREADS 6 (18,701 at 4) | E3, E1 |
-| Spine cells | about 12,000 | 8,745 synthesized | C1 |
-| Engine outline | 1:1.3 at 54% | 113.1 × 146.9 µm core, 1.300, 54.1% | E4 |
+| Main clock at SS, engine | 1176 ps | setup +44.1 ps, TNS 0; hold +12.0 ps at FF (sign-off) | E5 |
+| Main clock at SS, top | 1176 ps | setup +171.3 ps; hold +5.5 ps at FF (flow, extracted) | C4 |
+| Flat timing, both levels, func and shift, SS and FF | ≥ 0 | worst setup +33.4 ps (func, SS), worst hold +5.7 ps (func, FF), TNS 0 | C4, `make flat-timing` |
+| Throughput, ports rotating | 1,000 per 1,000 cycles | 1,000 | bench workload |
+| Throughput, random ports (recorded) | none | 717 per 1,000 cycles | bench random |
+| Latency without contention | ≤ 18 cycles | 16 for every candidate | bench workload |
+| Engine cells (THREADS 6) | about 22,000 | 20,216 synthesized, 23,343 placed | E3, E5 |
+| Spine cells | about 12,000 | 8,544 synthesized, 11,451 placed | C4 |
+| Engine outline | 1:1.3 at 54% | core 113.1 × 146.9 µm, 1.300, 54.1% | E4 |
 | Channel between engines | ≤ 12 µm | 4.3 µm | C2 |
-| Routing layers | engine M1–M6, top M7, M8/M9 power | set in the flows; routing not yet run | E4, C2 |
-| Skew over both levels | 100 ps | open: no clock tree yet | |
-| Idle standard-cell power | ≤ 15% of full load | open | |
-| SLVT share | ≤ 25% of cells | engine placed 7.4% | E4 |
-| Static IR drop | 3% per rail (2.5% top, 0.5% engine) | open | |
-| Sign-off | SIGNOFF PASS at every level | early run only: PARTIAL, all judged checks pass, both levels | E4, C2 |
+| Routing layers | engine M1–M6, top M7, M8/M9 power | engine to M6, top to M7, M8/M9 grid only | E5, C3 |
+| Skew over every clk sink of both levels | 100 ps | 57.3 ps at SS, 26.9 ps at FF | C4, `make skew` |
+| Idle standard-cell power | ≤ 15% of full load | 6.88% (1.287 of 18.691 mW) | C3, `make power` |
+| SLVT share | ≤ 25% of cells | 4.01% flat (engine 4.49%) | C4, `make vt-share` |
+| Static IR drop, engine | 0.5% | 0.25% | E5 |
+| Static IR drop, top at the bumps | 2.5% | VDD 1.76%, VSS 1.09% | C3 |
+| Scan | every flop on 20 chains | 26,188 flops; engine chains 1,415/1,416, spine 1,135 and 139 (pclk) | C4, `make scan` |
+| Sign-off | SIGNOFF PASS at every level | engine: all checks but mutants pass; top: see the runs | E5, C3 |
 
 ## Using the repository
 
-You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Verilator, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool runs each step.
+You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, KLayout, Verilator, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
 
 The test command, which continuous integration runs, is:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks, takes the engine and the top through synthesis and global placement with scan stitched, proves the placed engine netlist equal to the RTL, runs the early sign-off on both placed levels, and checks the placed levels against the floorplan and scan targets, including a run that must fail on a turned bank.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the engine and the top through synthesis and global placement with scan stitched, proves the placed engine netlist equal to the RTL, runs the early sign-off on both placed levels, checks the placed levels against the floorplan and scan targets (with a turned bank that must fail), and runs the four-state reset check (with a run without reset that must fail).
 
-Other targets: `make model` runs the two Murphi protocol models (outside CI, needs the Debian package rumur), `make engine` and `make cluster` build one level through placement, and `make clean` empties the build folder.
+`make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on the engine and then on the top, and runs the project's own checks (`make own-checks`: floorplan, flat timing, skew, SLVT share, the sum of both levels' IR drop, the scan shift through every chain, idle power and the four-state check, each with a run that must fail). It takes about an hour and stays outside CI. `make model` runs the three Murphi protocol models (Debian package rumur). `make clean` empties the build folder.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification with its floorplan, clocking, budgets and estimates.
+- [doc/plan.rst](doc/plan.rst): the specification with its floorplan, clocking, budgets, estimates and the RTL freeze.
 - [doc/interface.rst](doc/interface.rst): ports, fields, shaping rules, registers, resets, and the outcome where requests meet.
+- [doc/integration.rst](doc/integration.rst): the block in the chip, programming, the engine's pin order and views.
 - [doc/design_review.rst](doc/design_review.rst): review findings, their fixes and the tests that cover them.
+- [models/README.rst](models/README.rst): the protocol models, what they cover and leave out.
 
 ## Closed and open
 
-Closed: specification and interface, RTL of both levels at full size, constraints by mode, sign-off configuration, layout flows of both levels through global placement with scan stitched at 1176 ps.
+Closed: the specification, RTL at full size (frozen at 3dfb2c3), the self-checking bench (eleven runs, lines 99.4% and branches 98.0% covered), three protocol models, constraints by mode, both levels routed to GDS with hand-off views, the engine's sign-off on every check but mutants, flat timing, skew, idle power, SLVT share and scan shift within their targets.
 
-Open: the clock trees, routing, GDS and hand-off views of both levels, the full sign-off run, flat timing across both levels, skew, idle power, IR drop, coverage and RTL freeze.
+Open, with figures in [signoff/pending](signoff/pending): mutants at both levels (engine 21 of 30 caught, top 22 of 30, 26 needed), the top's full sign-off run on the frozen RTL, the recorded figures of the top, and the locked cell counts, which are twice the specification's estimates.
+
+Figures in this file come from the runs named, on commit 3dfb2c3 and the layout runs that follow it.
