@@ -116,7 +116,7 @@ signoff:
 	failed=""; \
 	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
 	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(THREADS) || failed="$$failed engine-signoff"; \
-	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources || failed="$$failed cluster-layout"; \
+	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
 	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(THREADS) || failed="$$failed cluster-signoff"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \

@@ -85,3 +85,6 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/cluster_layer_rc.tcl
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/final.gds)
 export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,fakeram.*|$(MACRO_MASTER))
+
+# Views at the typical corner too, with the engine's typical view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/tm_engine_typical.lib
