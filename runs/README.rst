@@ -105,3 +105,14 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,098
      - cluster_route.rst
+   * - C4
+     - 3d260ea
+     - cluster, frozen RTL
+     - routed, GDS, views
+     - +171.3 (flow, SS)
+     - 0
+     - +5.5 (flow, FF)
+     - 0
+     - 0
+     - 2,087
+     - short_reset.rst
