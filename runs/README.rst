@@ -116,3 +116,14 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,087
      - short_reset.rst
+   * - E6
+     - 3dfb2c3
+     - engine, frozen RTL
+     - full sign-off, OPEN (mutants)
+     - +44.1 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,089
+     - engine_route.rst
