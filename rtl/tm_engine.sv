@@ -682,12 +682,18 @@ module tm_engine
     .write_data         (write_data)
   );
 
-  // Arm the checks once a reset has been seen, because a random start can
-  // leave the registered reset high before the first edge
-  logic checks_armed = 1'b0;
+  // Arm the checks once the reset has been held for four cycles. A random
+  // start can leave the registered reset high before the first edge, or low
+  // for a cycle or two while the logic that drives the ports is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_q !== 1'b1)
+    if (rst_q === 1'b1)
+      reset_cycles <= 2'd0;
+    else if (reset_cycles != 2'd3)
+      reset_cycles <= reset_cycles + 2'd1;
+    else
       checks_armed <= 1'b1;
   end
 
