@@ -35,7 +35,8 @@
       "+test=apb",
       "+test=refresh",
       "+test=clk_reset_table",
-      "+test=apb_reset_table"
+      "+test=apb_reset_table",
+      "+test=readback"
     ]
   },
   "spec": "doc/interface.rst",

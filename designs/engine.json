@@ -22,7 +22,7 @@
     ],
     "inc": [],
     "instance": "dut.u_engine_nw",
-    "plusargs": ["+test=workload", "+test=random +seed=2", "+test=hazards", "+test=hotport", "+test=idle", "+test=clk_reset", "+test=apb_reset", "+test=apb", "+test=refresh", "+test=clk_reset_table", "+test=apb_reset_table"]
+    "plusargs": ["+test=workload", "+test=random +seed=2", "+test=hazards", "+test=hotport", "+test=idle", "+test=clk_reset", "+test=apb_reset", "+test=apb", "+test=refresh", "+test=clk_reset_table", "+test=apb_reset_table", "+test=readback"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tm_ref_model.sv",

@@ -2527,6 +2527,230 @@ module tb_cluster;
     reg_expect(REG_TICK_SHIFT, 5);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register fields, bank pairs and cache entries read back
+
+  // Offer an APB read while presetn holds, and see it answered once presetn ends
+  task automatic read_across_apb_reset(bit [11:0] addr, bit [31:0] expected);
+    int waits;
+    @(posedge pclk);
+    #2;
+    presetn = 1'b0;
+    presetn_fall_edge = pclk_edges;
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    apb_pwdata = '0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (2) begin
+      #(APB_SAMPLE_NS);
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready is %b while presetn holds", apb_pready));
+      @(negedge pclk);
+    end
+    @(posedge pclk);
+    #2;
+    presetn = 1'b1;
+    presetn_rise_edge = pclk_edges;
+    shadow_addr = '0;
+    shadow_lo = '0;
+    shadow_hi = '0;
+
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      #(APB_SAMPLE_NS);
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB read of %03h offered in presetn never answered", addr));
+        break;
+      end
+    end
+    if (pclk_edges < presetn_rise_edge + 2)
+      fail($sformatf("APB read of %03h answered before presetn had ended", addr));
+    if (apb_pslverr !== 1'b0 || apb_prdata !== expected)
+      fail($sformatf("APB read of %03h offered in presetn: pslverr %b data %08h, expected %08h",
+                     addr, apb_pslverr, apb_prdata, expected));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_edge_time = $realtime;
+    apb_transfers++;
+  endtask
+
+  task automatic run_readback();
+    int pattern [4];
+    int lower;
+    int upper;
+    int cache_node [3][4][6];
+    int cache_count [3];
+    int pair_node [3][4][6];
+    int pair_port [6] = '{0, 1, 3, 5, 7, 9};
+    int product_queue [4];
+    int product_group [4];
+    int product_port [4];
+    longint product_tick [4];
+
+    initial_resets();
+
+    note("TICK_SHIFT fields in the restamp pass");
+    wait_clk_status(1'b0);
+    pattern = '{5, 10, 4, 0};
+    foreach (pattern[number]) begin
+      reg_write(REG_TICK_SHIFT, 32'(pattern[number]), 1'b0);
+      reg_expect(REG_TICK_SHIFT, 32'(pattern[number]));
+    end
+    set_tick_shift(3);
+    wait_epoch();
+
+    // A refill of 2^(30 + engine) units comes from one bit of the upper partial product alone,
+    // so that it reaches the cap only if that bit is kept
+    note("refill products with one bit at 2^30 and above");
+    for (int engine = 0; engine < 4; engine++) begin
+      product_queue[engine] = engine * 512 + 480;
+      product_group[engine] = engine * 256 + 250;
+      product_port[engine] = engine * 16 + 14;
+      node_setup(1, product_group[engine], config_word(RATE_FULL, BURST_FULL, QUANTUM_FULL),
+                 state_word(TOKENS_FULL, DEFICIT_FULL));
+      node_setup(2, product_port[engine], config_word(RATE_FULL, BURST_FULL, QUANTUM_FULL),
+                 state_word(TOKENS_FULL, DEFICIT_FULL));
+      node_setup(0, product_queue[engine], config_word(0, BURST_FULL, 1000), state_word(0, DEFICIT_FULL));
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      send(candidate(product_queue[engine], product_group[engine], product_port[engine], 0));
+      product_tick[engine] = pending[pending.size() - 1].tick;
+    end
+    for (int engine = 0; engine < 4; engine++)
+      node_config(0, product_queue[engine], config_word(longint'(1) << 22, BURST_FULL, 1000));
+    for (int engine = 0; engine < 4; engine++) begin
+      wait_cycle(epoch_cycle + ((product_tick[engine] + (longint'(256) << engine)) << tick_shift));
+      send(candidate(product_queue[engine], product_group[engine], product_port[engine], 65535));
+      if (pending[pending.size() - 1].tick - product_tick[engine] > (longint'(256) << engine) + 3)
+        fail("bench: refill case sent too late");
+      if (last_expected()[2] !== 1'b0)
+        fail("bench: refill case does not reach the cap");
+    end
+    drain();
+
+    // An index below 256 must leave the word at the same index of the upper bank alone
+    note("queue words in both banks of each pair");
+    for (int engine = 0; engine < 4; engine++) begin
+      upper = engine * 512 + 256 + 64 + engine;
+      lower = upper - 256;
+      node_setup(0, upper, config_word(0, 3000 + engine, 700 + engine, 6'h15), state_word(1000 * FRACTION, 900));
+      node_setup(0, lower, config_word(0, 5000 + engine, 300 + engine, 6'h2A), state_word(2000 * FRACTION, 400));
+      node_check(0, upper, 1'b1);
+      node_check(0, upper, 1'b0);
+      node_check(0, lower, 1'b1);
+      node_check(0, lower, 1'b0);
+      node_setup(0, lower, config_word(0, 6000 + engine, 200 + engine, 6'h33), state_word(3000 * FRACTION, 500));
+      node_setup(0, upper, config_word(0, 2000 + engine, 800 + engine, 6'h0C), state_word(4000 * FRACTION, 600));
+      node_check(0, lower, 1'b1);
+      node_check(0, lower, 1'b0);
+    end
+
+    // Two candidates four cycles apart on three nodes that all miss the cache, so that the
+    // second one finds the first one's update only in the entries that it allocated
+    note("candidate pairs on nodes that have left the cache");
+    for (int engine = 0; engine < 4; engine++)
+      for (int member = 0; member < 6; member++) begin
+        pair_node[0][engine][member] = engine * 512 + member * 16 + 5;
+        pair_node[1][engine][member] = engine * 256 + member * 8 + 3;
+        pair_node[2][engine][member] = engine * 16 + pair_port[member];
+        for (int level = 0; level < 3; level++) begin
+          longint quantum;
+          longint deficit;
+          quantum = random_range(500, 3000);
+          deficit = random_range(1000, 4000);
+          node_setup(level, pair_node[level][engine][member], config_word(0, BURST_FULL, quantum),
+                     state_word(TOKENS_FULL, deficit));
+        end
+      end
+    for (int round = 0; round < 3; round++) begin
+      for (int member = 0; member < 6; member++)
+        for (int copy = 0; copy < 2; copy++)
+          for (int engine = 0; engine < 4; engine++)
+            send(candidate(pair_node[0][engine][member], pair_node[1][engine][member], pair_node[2][engine][member],
+                           random_range(800, 2500)));
+      drain();
+    end
+    for (int engine = 0; engine < 4; engine++)
+      for (int member = 0; member < 6; member++)
+        for (int level = 0; level < 3; level++)
+          node_check(level, pair_node[level][engine][member], 1'b0);
+
+    // Sixteen nodes per engine fill the read-modify-write cache, and a table read returns
+    // an entry that hits, so reading every node back checks every entry
+    cache_count = '{6, 5, 5};
+    note("setting up 16 nodes on each engine with random state below burst");
+    for (int level = 0; level < 3; level++)
+      for (int engine = 0; engine < 4; engine++)
+        for (int member = 0; member < cache_count[level]; member++) begin
+          longint rate;
+          longint burst;
+          longint quantum;
+          longint tokens;
+          longint deficit;
+          int size;
+          size = tm_ref_model::level_size(level);
+          cache_node[level][engine][member] = engine * size + (size / 8) * (member + 1) + 2;
+          rate = random_range(1, 63);
+          burst = random_range(1 << 16, BURST_FULL);
+          quantum = random_range(1, QUANTUM_FULL);
+          tokens = longint'(random_word()) << 8;
+          tokens = (tokens | longint'(random_range(0, 255))) % (burst * FRACTION);
+          deficit = random_range(0, DEFICIT_FULL);
+          node_setup(level, cache_node[level][engine][member], config_word(rate, burst, quantum),
+                     state_word(tokens, deficit));
+        end
+
+    // Read the written words back first, so that the model learns the tick that each write took
+    for (int engine = 0; engine < 4; engine++)
+      for (int level = 0; level < 3; level++)
+        for (int member = 0; member < cache_count[level]; member++)
+          node_check(level, cache_node[level][engine][member], 1'b0);
+
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("cache round %0d: candidates on the 16 nodes, then every node read back", round));
+      for (int number = 0; number < 96; number++) begin
+        int engine;
+        int step;
+        engine = number % 4;
+        step = number / 4 + round;
+        send(candidate(cache_node[0][engine][step % 6], cache_node[1][engine][step % 5],
+                       cache_node[2][engine][(step + round) % 5], random_range(0, 65535)));
+      end
+      drain();
+      for (int engine = 0; engine < 4; engine++)
+        for (int level = 0; level < 3; level++)
+          for (int member = 0; member < cache_count[level]; member++)
+            node_check(level, cache_node[level][engine][member], 1'b0);
+    end
+    if (refresh_possible())
+      fail("bench: the cache rounds ran into a refresh pass");
+
+    // Follow each one with a clk-domain read, which must wait for its own answer and not take
+    // a reply left over from the reset
+    note("APB reads offered while presetn holds");
+    read_across_apb_reset(REG_STATUS, 0);
+    reg_expect(REG_TICK_SHIFT, 3);
+    read_across_apb_reset(REG_TICK_SHIFT, 3);
+    reg_expect(REG_REFRESH_PERIOD, 32'(REFRESH_PERIOD_RESET));
+
+    note("REFRESH_PERIOD fields");
+    pattern = '{32'h2AAA, 32'h1555, 0, int'(REFRESH_PERIOD_RESET)};
+    foreach (pattern[number]) begin
+      set_refresh_period(pattern[number]);
+      reg_expect(REG_REFRESH_PERIOD, 32'(pattern[number]));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2546,6 +2770,7 @@ module tb_cluster;
       "refresh": run_refresh();
       "clk_reset_table": run_clk_reset_table();
       "apb_reset_table": run_apb_reset_table();
+      "readback": run_readback();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
