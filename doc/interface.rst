@@ -150,7 +150,7 @@ Resets of one domain alone
 
 A clk reset (rst_n low):
 
-- drops every candidate and result in flight; cand_ready and res_valid are low from the second edge after rst_n falls;
+- drops every candidate and result in flight; cand_ready and res_valid are low from the second edge after rst_n falls. A candidate in flight when the reset arrives may already have charged any of its levels, or none, and no result is delivered for it;
 - returns TICK_SHIFT, REFRESH_PERIOD, now_tick and the prescaler to their reset values, and invalidates each engine's read-modify-write cache;
 - sets STATUS.CLK_RESET (through a synchronizer), and from then every access to a clk-domain register ends at once with apb_pslverr, including one that was already waiting. A table write that was waiting may or may not have been written. STATUS.CLK_RESET rises and falls a few pclk cycles after the reset, and it stays set long enough to be seen even after a pulse shorter than one pclk cycle, so wait until it reads 0 before you access a clk-domain register;
 - is followed, once released, by the restamp pass, and cand_ready rises when it ends. An APB request that the clk side finds already raised when it leaves reset is not executed after the reset. If the clk side had not answered it before the reset, it answers it with an error. If it had, that answer stands and is not given again, so the access ends with its own result, or with apb_pslverr if STATUS.CLK_RESET reaches the pclk side first.
