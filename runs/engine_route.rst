@@ -28,3 +28,5 @@ Sign-off on the routed engine (report excerpt)::
 Every other check passed, among them equiv, rtl, crossings, routing, drc, lvs, ir, power, slack, clocks and electrical. The engine's mutants ran against the workload run alone, because the engine's design description listed only that run. It now lists every run of the top bench. The fakeram has no layout in the kit, so it is an empty cell in the GDS and a black box to the decks.
 
 Run E6 repeated the sign-off run on the frozen RTL, with the engine's mutants drawn against all eleven bench runs and its figures recorded in runs/signoff.csv. The layout was unchanged, because the only RTL change in the engine since E5 arms its assertions, and synthesis wrote the same netlist. Every check passed but mutants, which caught 22 of 30 (73%, at least 85) and 17 of 20 in control logic, and the verdict was SIGNOFF OPEN with that item pending.
+
+Run E7 repeated it once more after the engine's assertions were armed only after four cycles of reset, which synthesis ignores: the netlist and the GDS stayed the same, every check but mutants passed again, and the verdict was SIGNOFF OPEN.
