@@ -127,3 +127,25 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 4,089
      - engine_route.rst
+   * - E7
+     - e8ee323
+     - engine, assertions armed after four reset cycles
+     - full sign-off, OPEN (mutants)
+     - +44.1 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,089
+     - engine_route.rst
+   * - C5
+     - b971eac
+     - cluster, test_mode tree, twelve bench runs
+     - routed, GDS, views, full sign-off
+     - +159.3 (flow, SS)
+     - 0
+     - +8.6 (flow, FF)
+     - 0
+     - 0
+     - 2,087
+     - cluster_signoff.rst

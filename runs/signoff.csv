@@ -1,4 +1,25 @@
 name,figure,value
+cluster,bench_candidates_per_kcycle,1000
+cluster,bench_cycles,26479
+cluster,bench_idle_end_ns,31134
+cluster,bench_idle_start_ns,27606
+cluster,bench_latency_cycles,16
+cluster,bench_load_end_ns,27582
+cluster,bench_load_start_ns,18174
+cluster,bench_random_candidates_per_kcycle,717
+cluster,cell_area_um2,2045.43
+cluster,core_area_um2,6566.25
+cluster,die_area_um2,76961.4
+cluster,excepted_endpoints,832
+cluster,exceptions,16
+cluster,hold_slack_ns,0.00861
+cluster,max_delays_ns,1.176
+cluster,period_ns,1.176
+cluster,power_mw,117.358
+cluster,setup_slack_ns,0.171951
+cluster,synth_cells,8540
+cluster,timed_endpoints,15652
+cluster,wire_length_um,137462
 engine,bench_candidates_per_kcycle,1000
 engine,bench_cycles,26479
 engine,bench_idle_end_ns,31134

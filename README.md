@@ -5,7 +5,7 @@ Carson-TM is the hierarchical scheduler and shaper cluster of one traffic direct
 <img src="doc/images/cluster_final.png" width="260" alt="Routed cluster: four engines around the spine">
 <img src="doc/images/engine_final.png" width="200" alt="Routed engine: SRAM bands north and south, logic between">
 
-The design is **not signed off**. Both levels are routed to GDS and meet timing, drop, DRC and LVS at sign-off; the open items are listed below and in [signoff/pending](signoff/pending).
+The design is **not signed off**. Both levels are routed to GDS and pass every check of the sign-off command but one: the engine's mutants (22 of 30 caught, 26 needed). It is listed with the other open items in [signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
@@ -14,23 +14,24 @@ Runs are listed in [runs/README.rst](runs/README.rst), each with its commit. Sig
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, engine | 1176 ps | setup +44.1 ps, TNS 0; hold +12.0 ps at FF (sign-off) | E5 |
-| Main clock at SS, top | 1176 ps | setup +171.3 ps; hold +5.5 ps at FF (flow, extracted) | C4 |
-| Flat timing, both levels, func and shift, SS and FF | ≥ 0 | worst setup +33.4 ps (func, SS), worst hold +5.7 ps (func, FF), TNS 0 | C4, `make flat-timing` |
+| Main clock at SS, top | 1176 ps | setup +172.0 ps; hold +8.6 ps at FF (sign-off) | C5 |
+| Flat timing, both levels, func and shift, SS and FF | ≥ 0 | worst setup +33.4 ps (func, SS), worst hold +8.6 ps (FF), TNS 0 | C5, `make flat-timing` |
 | Throughput, ports rotating | 1,000 per 1,000 cycles | 1,000 | bench workload |
 | Throughput, random ports (recorded) | none | 717 per 1,000 cycles | bench random |
 | Latency without contention | ≤ 18 cycles | 16 for every candidate | bench workload |
 | Engine cells (THREADS 6) | about 22,000 | 20,216 synthesized, 23,343 placed | E3, E5 |
-| Spine cells | about 12,000 | 8,544 synthesized, 11,451 placed | C4 |
+| Spine cells | about 12,000 | 8,544 synthesized, about 11,450 placed | C4, C5 |
 | Engine outline | 1:1.3 at 54% | core 113.1 × 146.9 µm, 1.300, 54.1% | E4 |
 | Channel between engines | ≤ 12 µm | 4.3 µm | C2 |
 | Routing layers | engine M1–M6, top M7, M8/M9 power | engine to M6, top to M7, M8/M9 grid only | E5, C3 |
-| Skew over every clk sink of both levels | 100 ps | 57.3 ps at SS, 26.9 ps at FF | C4, `make skew` |
-| Idle standard-cell power | ≤ 15% of full load | 6.88% (1.287 of 18.691 mW) | C3, `make power` |
-| SLVT share | ≤ 25% of cells | 4.01% flat (engine 4.49%) | C4, `make vt-share` |
+| Skew over every clk sink of both levels | 100 ps | 34.4 ps at SS, 24.4 ps at FF | C5, `make skew` |
+| Idle standard-cell power | ≤ 15% of full load | 6.80% of the workload's | C4, `make power` |
+| SLVT share | ≤ 25% of cells | 4.02% flat (engine 4.49%) | C5, `make vt-share` |
 | Static IR drop, engine | 0.5% | 0.25% | E5 |
-| Static IR drop, top at the bumps | 2.5% | VDD 1.76%, VSS 1.09% | C3 |
+| Static IR drop, top at the bumps | 2.5% | VDD 1.77%, VSS 1.09% | C5 |
+| Static IR drop, both levels summed | 3% per rail | VDD 2.01%, VSS 1.33% | C5, `make ir-sum` |
 | Scan | every flop on 20 chains | 26,188 flops; engine chains 1,415/1,416, spine 1,135 and 139 (pclk) | C4, `make scan` |
-| Sign-off | SIGNOFF PASS at every level | engine: all checks but mutants pass; top: see the runs | E5, C3 |
+| Sign-off | SIGNOFF PASS at every level | engine OPEN (mutants); top OPEN, 28 checks pass and only levels is open, on the engine's mutants | E7, C5 |
 
 ## Using the repository
 
@@ -54,8 +55,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 
 ## Closed and open
 
-Closed: the specification, RTL at full size (frozen at 3dfb2c3), the self-checking bench (eleven runs, lines 99.4% and branches 98.0% covered), three protocol models, constraints by mode, both levels routed to GDS with hand-off views, the engine's sign-off on every check but mutants, flat timing, skew, idle power, SLVT share and scan shift within their targets.
+Closed: the specification, RTL at full size (frozen at 3dfb2c3, with two later changes for failing tests recorded in the runs), the self-checking bench (twelve runs, lines 99.4% and branches 98.0% covered, the top's mutants 26 of 30 and 17 of 20), three protocol models, constraints by mode, both levels routed to GDS with hand-off views, the engine's sign-off on every check but mutants, flat timing, skew, idle power, SLVT share and scan shift within their targets.
 
-Open, with figures in [signoff/pending](signoff/pending): mutants at both levels (engine 21 of 30 caught, top 22 of 30, 26 needed), the top's full sign-off run on the frozen RTL, the recorded figures of the top, and the locked cell counts, which are twice the specification's estimates.
+Open, with figures in [signoff/pending](signoff/pending): the engine's mutants (22 of 30 caught; the survivors change no output under legal traffic or need a reset mid-update, see [runs/mutants.rst](runs/mutants.rst)), and the locked cell counts, which are twice the specification's estimates. `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one.
 
-Figures in this file come from the runs named, on commit 3dfb2c3 and the layout runs that follow it.
+Figures in this file come from the runs named; the last layout and sign-off runs are on commit b971eac.
