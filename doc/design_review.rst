@@ -19,57 +19,57 @@ Findings
      - Two operations on one engine seven cycles apart: the first one's write-back (E8) and the second one's read (E1) hit the single-port GS and PS banks in one cycle, so a charge or a read is lost.
      - serious
      - Engine operations start only in even cycles, from a free-running phase bit, so E1 and E8 never meet. LAT rises from 14 to 16. The SRAM wrapper asserts that no bank sees a read and a write in one cycle.
-     - Bench run with operations at every spacing from 2 to 9 cycles; engine pipeline model; wrapper assertion in every run.
+     - Bench run hazards (one engine at every spacing from 2 to 9 cycles); engine pipeline model; wrapper assertion in every run.
    * - R2
      - cand_ready computed from last cycle's occupancy with room for one: eight candidates to one engine in cycles 0 to 7 overfill its dispatch queue by two, and with res_ready low the reorder buffer reaches 34 entries.
      - serious
      - cand_ready counts the input-register candidate and the one being accepted against each dispatch queue and the reorder buffer.
-     - Bench runs with every candidate on one port and with res_ready low for 40 cycles in full traffic; message model.
+     - Bench runs hotport (every candidate on one port, res_ready low for 40 and 200 cycles, a table read holding the engine) and random (res_ready low for 40 cycles twice); message model.
    * - R3
      - A cache that replaces the oldest allocation: a hot port keeps its old slot, a refresh miss evicts it between its update and its write-back, and the next candidate on that port reads a stale bank word and loses a charge.
      - serious
      - Replace the least recently written entry, and make a hit the newest.
-     - Bench run with one hot port, many queues and groups, refresh at TICK_SHIFT 0; engine pipeline model with the replacement rule.
+     - Bench runs hotport (one hot port, 1,000 candidates on distinct queues and groups, refresh at TICK_SHIFT 0), refresh and readback (all 16 cache entries filled and read back); engine pipeline model with the replacement rule.
    * - R4
      - Refresh in any free slot pushes a later candidate one cycle past LAT. Refresh only between candidates never runs on an idle engine, and elapsed time wraps.
      - serious
      - Refresh takes an even slot that no waiting candidate can use, and runs on idle engines.
-     - Workload and hot-port runs check every latency against LAT while refresh runs at TICK_SHIFT 0.
+     - Bench runs workload, hotport and refresh (4,000 single candidates to idle engines in both phases across pass starts) check every latency against LAT while refresh runs at TICK_SHIFT 0.
    * - R5
      - A synchronous reset behind a closed root gate never reaches the pclk flops, so a table read pending at presetn completes with old data. At time 0 the gate enables are unknown, and four-state simulation leaves cand_ready and res_valid unknown.
      - serious
      - Synchronizers and the engines' reset copy on the ungated tree. Each domain's synchronized reset is in every root-gate enable of that domain.
-     - Four-state simulation with no unknown control output after reset; bench runs with each reset while idle and during a table access.
+     - Four-state reset check (tests/xcheck, in CI); bench runs clk_reset, apb_reset and their table variants with each reset during a table access; four-state netlist runs of the workload.
    * - R6
      - An idle, gated spine cannot clock the handshake or load refresh operations: the first table write after reset hangs PREADY, and overnight elapsed time wraps (a bucket idle 2^16 + 100 ticks gets 100 ticks of refill).
      - serious
      - The clk side of the handshake is ungated. A synchronized APB request and a pending refresh are in the spine's root enable.
-     - Bench run with a table write before any candidate after reset; run idle for over 2^16 ticks at TICK_SHIFT 0, then a candidate checked against the model.
+     - Bench runs clk_reset (table write before any candidate after reset) and idle (66,232 ticks idle at TICK_SHIFT 0, then candidates checked against the model).
    * - R7
      - The pclk side never learns of a clk reset: a table write while rst_n is held hangs the bus, and a short rst_n pulse during a pending write lets it execute later as a new request.
      - serious
      - A synchronized clk-reset status ends every clk-domain access at once with PSLVERR. A request found raised on leaving reset is answered with an error and not executed.
-     - Bench runs with a table write while rst_n is held, and an rst_n pulse during a pending write followed by a read-back.
+     - Bench runs clk_reset (table write while rst_n is held; pulse during a pending write, then a read-back) and clk_reset_table (one-cycle pulses at every offset); handshake model.
    * - R8
      - With LVT flops and 25% SLVT, leakage at SS and 100 C is about 1.9 mW against about 13 mW at full load, so idle power is 13 to 16%, over the 15% limit once refresh wakes the clocks.
      - serious
      - RVT flops and clock buffers, SLVT near 10% and off flops. Refresh passes of all engines run together as one burst.
-     - Idle-power script against the workload's power at SS; SLVT share script.
+     - make power (idle 6.80% of full load, run C4) and make vt-share (4.02% flat, run C5).
    * - R9
      - An IR split of 2% top and 1% engine fails: with bump points as sources the top reads about 2.2 to 2.5% at 1.3 W/mm², while an engine's own drop is near 0.2%.
      - serious
      - Split 2.5% for the cluster and 0.5% for the engine. Sources are the strap segments under each bump pad on a 50 µm pitch per rail.
-     - Static IR drop at each level; the sum of both levels' worst drops per rail.
+     - Sign-off ir at each level and make ir-sum (VDD 2.01%, VSS 1.33%, run C5).
    * - R10
      - presetn reset TICK_SHIFT under live traffic (refill 256 times too fast), and the 4-bit field crossed to clk unsynchronized, so 7 to 8 could read as 15.
      - minor
      - Control fields used by clk are clk-domain registers written through the handshake.
-     - Bench run with a presetn pulse in mid-traffic with TICK_SHIFT away from its reset value.
+     - Bench run apb_reset (presetn in traffic with TICK_SHIFT 3).
    * - R11
      - A clk reset restarts now_tick while last survives in the banks, so the first refill after reset is anything from 0 to burst.
      - minor
      - After a clk reset the walkers make one restamp pass before cand_ready rises. The time base stays at 0 until it ends.
-     - Bench run with rst_n in mid-traffic, then candidates on nodes with known state.
+     - Bench run clk_reset (rst_n in traffic, then candidates on known nodes refill from tick 0).
    * - R12
      - The assertion that one context is always free fails at THREADS 4 in normal traffic, although allocation works.
      - minor
@@ -79,32 +79,32 @@ Findings
      - One candidate per cycle holds only when port[5:4] rotates. With random ports each engine's backlog drifts and the rate falls below 1,000 per 1,000 cycles.
      - minor
      - The workload rotates port[5:4]. The random-port rate is recorded as a measured figure.
-     - Workload run (rate figure) and random-port run.
+     - Bench runs workload (1,000 per 1,000 cycles) and random (717 per 1,000 cycles at seed 2).
    * - R14
      - The latency count left the north response register and the south return path unclear, so a reorder buffer releasing at a fixed LAT could release an empty entry.
      - minor
      - Counts written out for both pairs, with LAT = 16.
-     - Every result's latency checked against LAT.
+     - Every result's latency checked against LAT in every run (16 for every candidate).
    * - R15
      - The kit's fakeram_256x64 model ORs write data into the old word, so token and deficit bits could never clear in simulation.
      - minor
      - The SRAM wrapper and the sign-off configuration use the project's own macro model with a plain write, which keeps unknown read data after a cycle without ce.
-     - Every bench run; unit test of the macro model.
+     - Every bench run; unit test of the macro model (tests/sram_model_tb.sv).
    * - S1
      - A table write stores software's last. At TICK_SHIFT 0 software cannot know the tick, so a queue written with tokens 0 and last 0 at tick 40,000 refills to full burst on its next candidate.
      - serious
      - A table write of a state word stores the operation's tick as last, in the bank and the cache, and ignores the written field.
-     - Bench run that writes a state word at a large tick and checks the next candidate.
+     - Bench run apb (state write, then a candidate checked against the model).
    * - S2
      - The engine link has no code for the restamp pass, so an engine built from the plan refills during it: a node with tokens 0 and last 20,000 fills to burst after a reset.
      - serious
      - req_table[0] set on a refresh marks a restamp, which sets last and keeps tokens and deficit.
-     - Bench run with rst_n in mid-traffic on nodes with low tokens and old last values.
+     - Bench run clk_reset (nodes with known state after rst_n in traffic).
    * - S3
      - A write of TICK_SHIFT while rst_n is held waits for an acknowledge that cannot come. If software releases rst_n through the same bus, the system deadlocks.
      - serious
      - Every access that uses the handshake ends at once with PSLVERR while the clk domain is in reset, not only table commands.
-     - Bench run with a TICK_SHIFT access while rst_n is held.
+     - Bench runs clk_reset and clk_reset_table (TICK_SHIFT accesses while rst_n is held and at every pclk offset after a pulse).
    * - D1
      - With the tick taken at E3, a candidate's refill depends on how long it waited in its dispatch queue, which no model at the ports can predict, and a refresh that overtakes waiting candidates would make ticks run backwards on a node.
      - minor
