@@ -62,3 +62,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: 254.502 x 302.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 76962

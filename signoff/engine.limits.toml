@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 114.156 x 147.960 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16891
