@@ -66,7 +66,7 @@ module tm_engine_contexts
 
   // Context records
   logic [1:0]   record_op     [THREADS];
-  logic [2:0]   record_table  [THREADS];
+  logic         record_flag   [THREADS];
   logic [8:0]   record_queue  [THREADS];
   logic [7:0]   record_group  [THREADS];
   logic [3:0]   record_port   [THREADS];
@@ -94,7 +94,10 @@ module tm_engine_contexts
   logic [2:0]         e2_reads;
 
   logic [THREADS-1:0] free;
+  logic [THREADS-1:0] free_after;
+  logic [THREADS-1:0] after_last;
   logic [THREADS-1:0] alloc;
+  logic [1:0]         table_lane;
   logic [THREADS-1:0] shares;
   logic [3:0]         dependencies;
   logic [THREADS-1:0] busy_next;
@@ -105,9 +108,35 @@ module tm_engine_contexts
   logic [THREADS-1:0] ready_next;
   logic [THREADS-1:0] select_next;
 
-  // Allocate the lowest free context
+  // Allocate the first free context after the one allocated last, wrapping
+  // to the lowest free one, so that the contexts take operations in turn and
+  // every context serves in ordinary traffic
   assign free = ~busy | e7_context;
-  assign alloc = e0_valid ? (free & (~free + 1'b1)) : '0;
+  assign free_after = free & after_last;
+  assign alloc = !e0_valid ? '0
+               : (|free_after) ? (free_after & (~free_after + 1'b1))
+               : (free & (~free + 1'b1));
+
+  // Contexts above the one allocated last; none after reset, so that the
+  // first operation takes context 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '0;
+    end else if (|alloc) begin
+      after_last <= ~(alloc | (alloc - 1'b1));
+    end
+  end
+
+  // Lane and word of a table operation. Table operations run alone in the
+  // engine, so one register serves every context; a refresh and a candidate
+  // keep only bit 0 of the table field (the restamp flag) in their context.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_lane <= '0;
+    end else if (e0_valid && (e0_op == OP_READ || e0_op == OP_WRITE)) begin
+      table_lane <= e0_table[2:1];
+    end
+  end
 
   // Older unissued contexts on a common node
   always_comb begin
@@ -208,7 +237,7 @@ module tm_engine_contexts
     logic         record_clk;
     logic         word_clk;
     logic [1:0]   op;
-    logic [2:0]   table_code;
+    logic         flag;
     logic [8:0]   queue;
     logic [7:0]   group;
     logic [3:0]   port;
@@ -233,7 +262,7 @@ module tm_engine_contexts
 
     always_ff @(posedge record_clk) begin
       op <= e0_op;
-      table_code <= e0_table;
+      flag <= e0_table[0];
       queue <= e0_queue;
       group <= e0_group;
       port <= e0_port;
@@ -247,7 +276,7 @@ module tm_engine_contexts
     end
 
     assign record_op[c] = op;
-    assign record_table[c] = table_code;
+    assign record_flag[c] = flag;
     assign record_queue[c] = queue;
     assign record_group[c] = group;
     assign record_port[c] = port;
@@ -260,7 +289,7 @@ module tm_engine_contexts
   // Read the issuing context in E3
   always_comb begin
     e3_op = '0;
-    e3_table = '0;
+    e3_table = {table_lane, 1'b0};
     e3_tick = '0;
     e3_queue = '0;
     e3_group = '0;
@@ -269,7 +298,7 @@ module tm_engine_contexts
     for (int c = 0; c < THREADS; c++) begin
       if (e3_context[c]) begin
         e3_op |= record_op[c];
-        e3_table |= record_table[c];
+        e3_table[0] |= record_flag[c];
         e3_tick |= record_tick[c];
         e3_queue |= record_queue[c];
         e3_group |= record_group[c];
