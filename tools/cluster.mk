@@ -42,7 +42,7 @@ ENGINE_TREE := 1
 endif
 ENGINE_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/engine/config.mk WORK_HOME=$(SNAPSHOT)/orfs FLOW_VARIANT=base \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CORES)
 
 .PHONY: engine-views
 engine-views: $(SNAPSHOT_FILES)

@@ -1,7 +1,7 @@
 # Synthesis and layout of one level
 
 LEVEL ?= engine
-THREADS ?= 8
+CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_EFFORT ?= medium
 BLACKBOXES ?=
@@ -63,7 +63,7 @@ LEFS := $(CONFIG_TECH_LEF) $(CONFIG_SC_LEF) $(CONFIG_ADDITIONAL_LEFS)
 
 # The stock flow runs every step in laypnr from this netlist. Make is told
 # that the stock synthesis outputs are current, or it would start over.
-ORFS_RUN = $(ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+ORFS_RUN = $(ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CORES) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) LEVEL_SDC=$(FUNC_SDC) \
   DONT_USE_CELLS='$$(LEVEL_DONT_USE_CELLS)' $(CTS_LIMIT) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -130,7 +130,7 @@ $(NETLIST): $(STAMPS)/synth
 	SYNTH_LEFS="$(LEFS)" \
 	SYNTH_DONT_USE="$(CONFIG_LEVEL_DONT_USE_CELLS) SDF*" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_THREADS=$(THREADS) \
+	SYNTH_THREADS=$(CORES) \
 	SYNTH_STAGES=$(BUILD)/synth/stages \
 	SYNTH_REPORTS=$(BUILD)/synth/reports \
 	SYNTH_NETLIST=$@.new \
@@ -195,7 +195,7 @@ $(BUILD)/equiv/passed: $(FUNCTIONAL_VERILOG) $(NETLIST)
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
+	  echo "threads: $(CORES)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQUIV)/job.yaml
