@@ -1,13 +1,13 @@
 # Carson-TM build
 
-THREADS ?= 8
+CORES ?= 8
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk THREADS=$(THREADS)
+LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
@@ -68,7 +68,7 @@ check-floorplan-fails: engine
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
 
 # Flat timing and skew across both levels, from the routed levels
-FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat_checks.mk FLAT_THREADS=$(THREADS)
+FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat_checks.mk FLAT_THREADS=$(CORES)
 
 flat-timing skew flat-timing-fails skew-fails:
 	$(FLAT_MAKE) $@
@@ -115,9 +115,9 @@ own-checks:
 signoff:
 	failed=""; \
 	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
-	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(THREADS) || failed="$$failed engine-signoff"; \
+	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(CORES) || failed="$$failed engine-signoff"; \
 	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
-	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(THREADS) || failed="$$failed cluster-signoff"; \
+	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(CORES) || failed="$$failed cluster-signoff"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
