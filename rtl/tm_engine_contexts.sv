@@ -95,7 +95,8 @@ module tm_engine_contexts
 
   logic [THREADS-1:0] free;
   logic [THREADS-1:0] free_after;
-  logic [THREADS-1:0] after_last;
+  logic [THREADS-1:0] above_alloc;
+  logic [THREADS-1:1] after_last;
   logic [THREADS-1:0] alloc;
   logic [1:0]         table_lane;
   logic [THREADS-1:0] shares;
@@ -112,24 +113,27 @@ module tm_engine_contexts
   // to the lowest free one, so that the contexts take operations in turn and
   // every context serves in ordinary traffic
   assign free = ~busy | e7_context;
-  assign free_after = free & after_last;
+  assign free_after = free & {after_last, 1'b0};
   assign alloc = !e0_valid ? '0
                : (|free_after) ? (free_after & (~free_after + 1'b1))
                : (free & (~free + 1'b1));
 
   // Contexts above the one allocated last; none after reset, so that the
-  // first operation takes context 0
+  // first operation takes context 0. Context 0 is never above another.
+  assign above_alloc = ~(alloc | (alloc - 1'b1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_last <= '0;
     end else if (|alloc) begin
-      after_last <= ~(alloc | (alloc - 1'b1));
+      after_last <= above_alloc[THREADS-1:1];
     end
   end
 
-  // Lane and word of a table operation. Table operations run alone in the
-  // engine, so one register serves every context; a refresh and a candidate
-  // keep only bit 0 of the table field (the restamp flag) in their context.
+  // Keep the lane of a table operation once for the engine, since table
+  // operations run alone. Each context keeps bit 0 of the table field, the
+  // configuration-word flag of a table operation or the restamp flag of a
+  // refresh.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_lane <= '0;
@@ -289,7 +293,7 @@ module tm_engine_contexts
   // Read the issuing context in E3
   always_comb begin
     e3_op = '0;
-    e3_table = {table_lane, 1'b0};
+    e3_table = '0;
     e3_tick = '0;
     e3_queue = '0;
     e3_group = '0;
@@ -299,6 +303,7 @@ module tm_engine_contexts
       if (e3_context[c]) begin
         e3_op |= record_op[c];
         e3_table[0] |= record_flag[c];
+        e3_table[2:1] |= record_op[c][1] ? table_lane : 2'b00;
         e3_tick |= record_tick[c];
         e3_queue |= record_queue[c];
         e3_group |= record_group[c];
