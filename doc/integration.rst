@@ -1,65 +1,284 @@
 Carson-TM integration notes
 ===========================
 
-These notes are for you if you place the cluster in the chip, or build the top from the hardened engine. The ports and registers are specified in the interface document, and the sizes and budgets are derived in the plan.
+Carson-TM is one hard block, the cluster ``tm_cluster``, which holds four copies of the hardened engine ``tm_engine`` around its spine. It takes dequeue candidates from the buffer manager at the north end of the spine and returns results there, and it is configured through APB at the south end. These notes are for you if you place the cluster in the chip, bring it up and program it, or assemble the top from the engine. The ports and registers are specified in the interface specification, and the sizes and budgets are derived in the plan.
+
+Every figure below names the run that gave it. All of these runs predate the latest change to the engine's RTL, in which contexts are taken in turn, and that change has not been laid out yet.
 
 Cluster in the chip
 -------------------
 
-The cluster is one hard block with its pins on two edges of its spine. The buffer-manager links (cand_*, res_*), clk and rst_n are on the north edge, and APB, pclk, presetn, scan_en, test_mode and the scan chains are on the south edge. Signals route on M1 to M7 inside. M8 and M9 carry the cluster's grid, which expects supply from bumps above it, about one per 50 µm per rail. The static drop budget is 2.5% of the supply for the cluster and 0.5% inside each engine.
+The die is 254.502 × 302.400 µm. Every signal pin is on M5, within the spine column between x = 118.0 and 136.5 µm, 78 on the north edge and 125 on the south edge. Signals route on M1 to M7 inside, and M8 and M9 carry the cluster's grid, whose supply pins are on M9.
 
-Connect clk and pclk from independent sources. The handshake between them needs clk to run at least four times as fast as pclk. Both resets are synchronized inside, so you may drive them from any clock or none.
+===========================================================================  =====  =====  =====================
+Ports                                                                        Edge   Clock  Budget in mode func
+===========================================================================  =====  =====  =====================
+cand_valid, cand_data[47:0], res_ready                                       north  clk    470 ps input delay
+cand_ready, res_valid, res_data[23:0]                                        north  clk    530 ps output delay
+clk, rst_n                                                                   north
+apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0]         south  pclk   4.0 ns input delay
+apb_prdata[31:0], apb_pready, apb_pslverr                                    south  pclk   4.0 ns output delay
+pclk, presetn                                                                south
+scan_en, test_mode, scan_in[19:0], scan_out[19:0]                            south  both
+===========================================================================  =====  =====  =====================
+
+The budgets count from the mean clock arrival at the cluster's port registers, which is 490 ps after the clk pin at SS, 350 ps at TT and 270 ps at FF, and 172 ps, 122 ps and 94 ps after the pclk pin (run C5). The scan ports' budgets are given under Scan and test modes.
+
+Clocks
+------
+
+=====  ======================  ==============  ===============================================
+Clock  Mode func               Mode shift      Notes
+=====  ======================  ==============  ===============================================
+clk    1176 ps (850 MHz)       10 ns           Spine and engines
+pclk   10 ns (100 MHz)         10 ns           APB slave, asynchronous to clk
+=====  ======================  ==============  ===============================================
+
+Connect clk and pclk from independent sources. In mode func, clk must run at least four times as fast as pclk, because the handshake between the domains counts on it (see the interface specification, section Clocks and resets). In mode shift both clocks run at 10 ns and the handshake is not used. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both modes.
+
+Resets and bring-up
+-------------------
+
+=======  =======  ====================================================================
+Reset    Domain   Synchronized by
+=======  =======  ====================================================================
+rst_n    clk      two flops in the clk domain, whose output also goes, registered
+                  once more, to each engine
+presetn  pclk     two flops in the pclk domain, and two more in the clk domain, where
+                  it holds the clk side of the handshake idle
+=======  =======  ====================================================================
+
+Both resets are active low and synchronized inside, so you may drive them from any clock or none. Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clocks must run while a reset is low. A pulse must cover at least one rising edge of its own clock to be seen. What a reset of one domain alone does is specified in the interface specification, section Resets of one domain alone. The node tables in the SRAMs are undefined after power-up and keep their contents through either reset.
+
+Bring the cluster up in this order:
+
+#. Start clk and pclk, with rst_n and presetn low and scan_en and test_mode at 0.
+#. Hold presetn low for at least three rising edges of pclk and rst_n for at least one rising edge of clk. The testbench holds them for four and eight edges, and releases rst_n first. You may release them in either order.
+#. Read STATUS until CLK_RESET reads 0.
+#. Write TICK_SHIFT, and REFRESH_PERIOD if you want passes more often than its reset value gives. Both are answered during the restamp pass.
+#. Write the configuration word and then the state word of every node that traffic can reach. Table commands wait until the restamp pass has ended.
+#. Offer candidates once cand_ready is high. It rises when the restamp pass ends, about 1,040 cycles after rst_n is released (1,036 in the testbench's workload run).
 
 Programming
 -----------
 
-After a clk reset, wait until STATUS.CLK_RESET reads 0. cand_ready rises when the restamp pass ends, about 1,040 cycles after the reset is released. To bring up a node:
+==============  ======  ======  ============================================================
+Register        Offset  Domain  Use
+==============  ======  ======  ============================================================
+TICK_SHIFT      0x000   clk     Tick length, 2^TICK_SHIFT cycles of clk. 10 in operation
+REFRESH_PERIOD  0x004   clk     Ticks between refresh passes, minus one. The reset value
+                                keeps elapsed times in range
+STATUS          0x008   pclk    CLK_RESET, read before any access to a clk-domain register
+TABLE_ADDR      0x010   pclk    Engine, table and index of the next table command
+TABLE_DATA_LO   0x014   pclk    Word bits 31:0 of a table write, or of a table read's result
+TABLE_DATA_HI   0x018   pclk    Word bits 63:32
+TABLE_CMD       0x01C   clk     Writing 2 writes the word, and writing 1 reads it
+==============  ======  ======  ============================================================
 
-#. Write its configuration word with the rate you want and its state word with the starting tokens and deficit. The engine stamps last with the operation's tick.
-#. Set TICK_SHIFT to the tick length of your rate table (10 for rates up to about 27 Gbit/s).
+The fields, codes and error cases are specified in the interface specification, section APB registers, and the word layouts in section Shaping rules. An access to a clk-domain register holds apb_pready low until the clk side answers, and a table command also waits until its engine has no operation in flight, holding that engine's candidates meanwhile.
 
-Write TICK_SHIFT during the restamp pass, or while no candidates flow, because the cycle at which a new value applies is set by the handshake. Table commands may run while candidates flow, and the interface document gives the outcome of each overlap.
+Each node lives in the engine that port[5:4] selects, so give a queue and its group the same top bits as their port:
+
+=====  ==============  ==========  ============
+Node   Engine          Index       Table codes
+=====  ==============  ==========  ============
+Queue  queue[10:9]     queue[8:0]  0 state, 1 configuration
+Group  group[9:8]      group[7:0]  2 state, 3 configuration
+Port   port[5:4]       port[3:0]   4 state, 5 configuration
+=====  ==============  ==========  ============
+
+To write a node's word, write TABLE_ADDR, then TABLE_DATA_LO and TABLE_DATA_HI, then 2 to TABLE_CMD. To read it, write TABLE_ADDR, then 1 to TABLE_CMD, and read the word from TABLE_DATA_LO and TABLE_DATA_HI once the command has ended. For a state word the engine stamps last with the operation's tick and ignores the last field that you wrote.
+
+The rate field holds bytes per tick in units of 1/4096 byte. With clk at 850 MHz and TICK_SHIFT at 10 a tick lasts 1,024 cycles (1.204 µs), so 1 Gbit/s is 150.53 bytes per tick and a rate of 616,563. The largest rate at that setting is about 27 Gbit/s. Write TICK_SHIFT before the tables, or while no candidates flow, because the cycle at which a new value applies is set by the handshake. Table commands may run while candidates flow, and the interface specification, section Requests that meet, gives the outcome of each overlap.
+
+Bumps and IR drop
+-----------------
+
+The cluster's grid expects supply from the bumps of the chip above it, on a 50 µm pitch for each rail with VSS offset from VDD by half a pitch in both directions, and the array centred on the die. The top's drop check models each bump as points along the M9 straps of its rail under a 16 µm pad. On the present die that gives 30 VDD bumps with 240 points and 35 VSS bumps with 217 points (run C5). If your bump map differs, the top's drop must be checked again with it.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add. Each engine is fed over its M6 straps, which the top reaches with M7 straps.
+
+==========================  =====  ================  ================  ======================
+Level                       Limit  VDD               VSS               Run
+==========================  =====  ================  ================  ======================
+Engine, from its M6 pins    0.5%   0.247%            0.239%            E7
+Top, from the bumps         2.5%   1.765% (11.1 mV)  1.086% (6.84 mV)  C5
+Both levels summed          3%     2.012%            1.325%            E7 and C5, make ir-sum
+==========================  =====  ================  ================  ======================
+
+The drops rest on the sign-off power of 117.4 mW at SS (run C5), with each engine at 29.05 mW (run E7). That power includes the estimate of 2.5 mW for every SRAM and is averaged over the whole workload run of the testbench, not taken at full load (see the plan, section Power and IR drop).
+
+Idle power
+----------
+
+The idle-power check (``make power``) measures the standard-cell power of the cluster in two bench runs and compares them. Both run on the routed netlists of the top and of the engine in its four copies, with extracted parasitics of both levels, and the power is computed with the SS Liberty of the three Vt flavours.
+
+========  ==============================  ==========================================================
+Run       Bench                           Window
+========  ==============================  ==========================================================
+Workload  The top testbench, workload     Its load phase, 18,174 to 27,582 ns: 8,000 candidates, one
+                                          per cycle with port[5:4] rotating, res_ready high
+Idle      The idle bench                  8,192 cycles (8 ticks at TICK_SHIFT 10), 2,833 to
+                                          12,467 ns: no candidates, APB quiet, res_ready high
+========  ==============================  ==========================================================
+
+Before its window the idle bench releases both resets, sets TICK_SHIFT to 10, waits for the restamp pass and writes one queue in each engine. Each run is simulated without delays from a random two-state start, so that no unknown value counts as activity, and its window is dumped down to the cells' ports. Every pin of the netlists gets its activity from the dump in both runs. Standard-cell power is the sum of the sequential, combinational and clock groups. The SRAMs are left out, because their power is an estimate.
+
+=========================  =========  ======
+Power at SS (mW)           Full load  Idle
+=========================  =========  ======
+Sequential                 6.713      0.276
+Combinational              7.594      0.641
+Clock                      4.356      0.353
+Standard cells             18.663     1.269
+Of which leakage           0.649      0.756
+SRAMs, left out            78.50      4.12
+=========================  =========  ======
+
+Idle standard-cell power is 6.80% of full load, against the limit of 15% (run C4, with the engine layout of run E5, which runs E6 and E7 left unchanged). When the cluster is idle the root gates stop the spine and engine trees, so leakage is most of what remains. The idle window holds no refresh pass, which at TICK_SHIFT 10 runs for about 1,030 cycles every 2^14 ticks. The check has not been run on the layout of run C5.
+
+Scan and test modes
+-------------------
+
+=====  =======  =========  ========================================  ==========================
+Mode   scan_en  test_mode  Clocks                                    Timed by the sign-off
+=====  =======  =========  ========================================  ==========================
+func   0        0          clk 1176 ps, pclk 10 ns                   Yes, at SS, TT and FF
+shift  1        1          Both 10 ns, 4.0 ns budget each way on     Yes, at SS, TT and FF
+                           every port
+=====  =======  =========  ========================================  ==========================
+
+test_mode holds every clock gate open. In mode func the scan ports of chains 0 to 18 have 470 ps each way on clk, and those of chain 19 have 4.0 ns on pclk. Every flop is an SDFH scan flop with only an inverting output, so a chain of odd length returns its data inverted.
+
+=========  ============================  ====================  =====
+Chains     Through                       Flops per chain       Clock
+=========  ============================  ====================  =====
+3:0        u_engine_nw                   1,415, 1,415, 1,415,  clk
+                                         1,416
+7:4        u_engine_ne                   the same              clk
+11:8       u_engine_sw                   the same              clk
+15:12      u_engine_se                   the same              clk
+18:16      spine, clk flops              1,136, 1,137, 1,137   clk
+19         spine, pclk flops             144                   pclk
+=========  ============================  ====================  =====
+
+The chains hold all 26,198 flops. These lengths are those stitched in run C5, and the shift simulation through every chain (``make scan``) passed on run C4, whose chains have the same lengths.
 
 Engine partition
 ----------------
 
-The engine abstract is used in four orientations: NW at R0, NE at MY, SW at MX and SE at R180. Every signal pin is on the east edge on M4, in this order from north to south, with buses from their top bit down:
+This section is for you if you assemble the top from the engine. One engine abstract is used in all four positions, with every signal pin on its spine-facing edge.
 
-#. resp_valid, resp_op, resp_rob, resp_grant, resp_token_short, resp_deficit_short, resp_rdata
-#. req_valid, req_op, req_rob, req_table, req_queue
-#. clk, rst_n
-#. req_length, now_tick, req_group, req_port
-#. req_wdata
-#. scan_en, test_mode, scan_in, scan_out
+===========  ===========  ===========  ==========  =====================
+Instance     Position     Orientation  Pin edge    Pin order
+===========  ===========  ===========  ==========  =====================
+u_engine_nw  north-west   R0           east        as drawn
+u_engine_ne  north-east   MY           west        as drawn
+u_engine_sw  south-west   MX           east        reversed
+u_engine_se  south-east   R180         west        reversed
+===========  ===========  ===========  ==========  =====================
 
-The south pair sees this order reversed. The supply pins are the engine's M6 straps, which the top reaches with M7 straps.
+The 219 signal pins are on M4, 0.624 µm apart, from y = 141.948 µm down to 5.916 µm in the abstract, which is 147.960 µm tall. Mirroring about the x axis puts a pin at y in the abstract at 147.960 − y above the instance's south edge, so the south pair sees the order reversed, with every bus from bit 0 up.
 
-Every engine port is registered inside the engine. The engine's constraints carry 700 ps of input and output delay at 1176 ps, which is 650 ps for the spine side of the boundary and 50 ps for the skew between the spine's clock tree and the engine's. The spine's request registers sit beside the north engines' pins and its station registers beside the south engines' pins.
+=====  ==========================  ==========================
+Place  North pair, from north      South pair, from north
+=====  ==========================  ==========================
+1      resp_valid                  scan_out[0:3]
+2      resp_op[1:0]                scan_in[0:3]
+3      resp_rob[4:0]               test_mode
+4      resp_grant                  scan_en
+5      resp_token_short[2:0]       req_wdata[0:63]
+6      resp_deficit_short[2:0]     req_port[0:3]
+7      resp_rdata[63:0]            req_group[0:7]
+8      req_valid                   now_tick[0:15]
+9      req_op[1:0]                 req_length[0:15]
+10     req_rob[4:0]                rst_n
+11     req_table[2:0]              clk
+12     req_queue[8:0]              req_queue[0:8]
+13     clk                         req_table[0:2]
+14     rst_n                       req_rob[0:4]
+15     req_length[15:0]            req_op[0:1]
+16     now_tick[15:0]              req_valid
+17     req_group[7:0]              resp_rdata[0:63]
+18     req_port[3:0]               resp_deficit_short[0:2]
+19     req_wdata[63:0]             resp_token_short[0:2]
+20     scan_en                     resp_grant
+21     test_mode                   resp_rob[0:4]
+22     scan_in[3:0]                resp_op[0:1]
+23     scan_out[3:0]               resp_valid
+=====  ==========================  ==========================
 
-Engine views
-------------
+Engine budgets
+~~~~~~~~~~~~~~
 
-``make -f tools/flow.mk LEVEL=engine views`` writes the engine's hand-off views under build/engine:
+Every engine port is registered inside the engine, and the plan, section Budgets, derives its share of the cycle. The engine is closed against these delays on every port (req_*, now_tick and rst_n in, resp_* out, and the scan chains), counted from the mean clock arrival at its registers, with a BUFx2 driver and a load of 5 fF.
 
-==========================  ==============================================
-File                        Content
-==========================  ==============================================
-tm_engine.lef               Abstract with pins and M6 supply straps
-tm_engine_slow.lib          Timing view at SS, 0.63 V, 100 C
-tm_engine_typical.lib       Timing view at TT
-tm_engine_fast.lib          Timing view at FF
-tm_engine.v                 Routed netlist
-tm_engine_slow.spef         Parasitics for the slow corner
-tm_engine_typical.spef      Parasitics for the typical corner
-tm_engine_fast.spef         Parasitics for the fast corner
-tm_engine_func.sdc          Constraints in mode func
-tm_engine_shift.sdc         Constraints in mode shift
-final.gds                   Layout
-==========================  ==============================================
+=====================  ==========  =========
+Delay                  Mode func   Mode shift
+=====================  ==========  =========
+Input, maximum         700 ps      5.0 ns
+Input, minimum         −20 ps      −20 ps
+Output, maximum        700 ps      5.0 ns
+Output, minimum        −60 ps      −60 ps
+=====================  ==========  =========
 
-Each timing view is written in a session of its own, from constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The top's clock tree must meet the engine's clk pin early by the insertion delay that the views give: 309 ps at SS, 215 ps at TT and 162 ps at FF for the routed engine of run E5.
+At 1176 ps the maximum is 650 ps for the spine side of the boundary and 50 ps for the skew between the spine's clock tree and the engine's, which leaves 441 ps inside the engine. Your spine registers must therefore launch and capture within 650 ps of the engine's pins, and your tree must keep the two levels within 50 ps.
 
-Scan
-----
+The sign-off measured the spread of clock arrival over the engine's 212 port registers (port skew) in mode func:
 
-Every flop is a scan flop with only an inverting output, so each chain inverts once per flop. Shift at 10 ns with scan_en and test_mode at 1. Chains 0 to 15 run through the engines (four each: NW 3:0, NE 7:4, SW 11:8, SE 15:12), chains 16 to 18 through the spine's clk flops and chain 19 through its pclk flops.
+======  ==========  =========
+Corner  Port skew   Limit
+======  ==========  =========
+SS      12.6 ps     58.8 ps
+TT      9.7 ps      58.8 ps
+FF      8.9 ps      58.8 ps
+======  ==========  =========
+
+These are from run E7, and the worst register is the one that takes rst_n.
+
+Timing views and insertion delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine has timing views at SS (0.63 V, 100 C), TT and FF. Each view is written in a session of its own, from constraints without the driving cell, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The SRAM inside has a typical-only view, which the engine's constraints derate by 10% at every corner.
+
+======  ==================================================
+Corner  Insertion delay, clk pin to the mean arrival at
+        the engine's port registers
+======  ==================================================
+SS      309 ps
+TT      215 ps
+FF      162 ps
+======  ==================================================
+
+These are from run E7. Your tree must reach each engine's clk pin earlier than the spine's registers by these delays, at both corners. In run C5 the top's tree brought every engine's registers within 4.4 ps of the spine's mean at SS and 5.7 ps at FF.
+
+Timing across the engine boundary
+---------------------------------
+
+The build fills this section from the flat timing of the last routed run.
+
+Hand-off files
+--------------
+
+The build fills this section from the views of the last routed run.
+
+Not run or not checked
+----------------------
+
+- The latest change to the engine's RTL (contexts taken in turn, one table lane for the engine) has been simulated on RTL only. No synthesis, layout, sign-off or own check has been run on it.
+- The engine's sign-off is open on mutants, with 21 of 30 caught against 26 needed (run E7), so the top's sign-off is open on that level too (run C5).
+- ``make signoff`` has not been run end to end from a clean checkout. Its steps were run one by one.
+- DRC ran on a sample of windows, as the sign-off does on dies of this size: 162 of the top's 806 windows (run C5) and 36 of the engine's 180 (run E7). Markers in rules that stock blocks break too are not judged (106,443 at the top, 15,914 in the engine).
+- ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted. At the top the engine was traced to its pins and not checked inside.
+- The kit's SRAM has no layout. It is an empty cell in the GDS and a black box, taken as its LEF pins, to DRC and LVS.
+- The SRAM's timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the drops that rest on it, is an estimate.
+- The sign-off's power, and both drop checks, use the activity averaged over the whole workload run, not full load. Glitches are not counted in any power figure, because every activity comes from a simulation without delays.
+- The drop checks are static. Dynamic drop and current density were not checked.
+- The kit has no antenna rules, so antennas were not checked.
+- One set of RC rules serves the slow and the fast corner, so wire capacitance is the same at both.
+- No crosstalk or noise analysis was run, and the router's crosstalk repair is off at the top.
+- Equivalence was proved with scan_en at 0, and the scan outputs were not compared. In the engine, 181 of 17,663 compare points between netlist and RTL rest on 20,000 random cycles instead of a proof (run E7).
+- The crossing check searched mode func only and checks structure. Gray coding, pulse widths and data stability are left to the testbench.
+- Capture, with test_mode at 1 and scan_en at 0, is neither timed as a mode of its own nor simulated. No test patterns or fault coverage have been produced, and the shift simulation has no delays.
+- The idle-power check and the shift simulation were last run on the layout of run C4, not on that of run C5.
+- The idle window holds no refresh pass, and the SRAMs are left out of the idle share.

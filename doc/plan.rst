@@ -35,7 +35,7 @@ GS, GC      Group state, configuration   group[7:0]
 PS, PC      Port state, configuration    port[3:0]
 ==========  ===========================  ===========================
 
-An operation passes through nine stages. It takes one of THREADS contexts from E0 until its response leaves in E7. THREADS is 6: the first synthesis gave 18,701 cells at 4, 19,440 at 5 and 20,992 at 6, and 6 comes nearest the estimate of 22,000 cells per engine.
+An operation passes through nine stages. It takes one of THREADS contexts from E0 until its response leaves in E7. Contexts are taken in turn, the first free one after the one taken last, so every context serves in ordinary traffic. THREADS, the RTL's context count, is 6: the first synthesis gave 18,701 cells at 4, 19,440 at 5 and 20,992 at 6 (runs E1 and E2), and 6 comes nearest the estimate of 22,000 cells per engine.
 
 =====  =======================================================================================
 Stage  Work
@@ -69,6 +69,20 @@ A free-running phase bit lets the spine start engine operations only in even cyc
 
 The APB slave keeps TABLE_ADDR and TABLE_DATA in the pclk domain and reaches TICK_SHIFT, REFRESH_PERIOD and the table commands through a four-phase request and acknowledge handshake. Each request carries a sequence bit that the clk side returns with its answer, so the pclk side completes an access only with the answer to that request, and the clk side never answers one request twice, even when a clk reset drops the acknowledge in the middle of the exchange. Control fields used by the clk domain are clk-domain registers, so a pclk reset leaves them unchanged.
 
+Cell counts
+~~~~~~~~~~~
+
+The specification estimates about 22,000 cells for each engine and about 12,000 for the top level's own logic. The sign-off's size check holds the synthesized netlist of each level to 1.5 times the cell count planned in the locked limits. That count is twice the estimate, because synthesis settings alone can move a count by about half.
+
+=============================  ============  ====================  =======  =================
+Level                          Estimate      Synthesized           Planned  Size check limit
+=============================  ============  ====================  =======  =================
+Engine                         about 22,000  20,208 (run E7)       44,000   66,000
+Top level, own logic           about 12,000  8,540 (run C5)        24,000   36,000
+=============================  ============  ====================  =======  =================
+
+The size check leaves buffers and tie cells out, and counts 20,203 and 8,536 cells of these netlists. At the top it leaves the engines out. Both counts were made before contexts were taken in turn, and that change has not been synthesized yet.
+
 Latency
 -------
 
@@ -90,12 +104,12 @@ A south candidate passes one station each way, so res_valid rises in cycle 15, o
 Clocks and modes
 ----------------
 
-=====  =====  =========================  ==================
-Clock  Port   Period                     Used by
-=====  =====  =========================  ==================
-clk    clk    1176 ps (850 MHz)          Spine and engines
+=====  =====  ==========================  ==================
+Clock  Port   Period                      Used by
+=====  =====  ==========================  ==================
+clk    clk    1176 ps (850 MHz)           Spine and engines
 pclk   pclk   10 ns, asynchronous to clk  APB slave
-=====  =====  =========================  ==================
+=====  =====  ==========================  ==================
 
 In mode ``func`` both clocks run as above, and scan_en and test_mode are 0. In mode ``shift`` scan_en and test_mode are 1, and both clocks run at 10 ns. Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock in both modes.
 
@@ -127,6 +141,12 @@ Core, width × height                   109 × 142 µm
 
 The first synthesis sets the real figure, and the floorplan script computes the outline from it. Four banks lie in a band along the north edge (QS0, QS1, QC0, QC1) and four along the south edge (GS, GC, PS, PC). Each bank is mirrored so that its pins, which the macro has on one edge, face east, with channels of about 8 µm between banks for their address and data registers. The contexts, the cache and the three update units fill the middle band, the queue unit toward the north band and the group and port units toward the south band. The request and response registers sit at the east edge. The engine routes on M1 to M6, and its supply pins are M6 straps.
 
+.. figure:: images/engine_final.png
+   :width: 200px
+   :alt: Routed engine, SRAM bands north and south, logic between
+
+   The routed engine of run E5, unchanged in runs E6 and E7. The banks lie in bands along the north and south edges with the logic between them, and the pins are on the east edge.
+
 Cluster
 ~~~~~~~
 
@@ -154,7 +174,7 @@ The candidate and result links have 470 ps of input delay and 530 ps of output d
 Engine ports
 ~~~~~~~~~~~~
 
-Every engine port is registered on both sides, so each side of the boundary gets a share of one cycle. On the spine side a request register sits beside the north engines' pins and a station register beside the south engines' pins. The engine budgets therefore allow for a register's clock-to-output (about 60 ps at SS), a short wire and a buffer on the spine side, and for the skew between the spine's and the engine's clock trees, which are built separately.
+Every engine port is registered on both sides, so each side of the boundary gets a share of one cycle. On the spine side the request registers sit beside the north engines' pins and the station registers beside the south engines' pins. The north engines' responses go to the response registers beside the reorder buffer, within one engine height. The spine's share therefore holds a register's clock-to-output (about 60 ps at SS) or setup, and a buffered wire of up to 150 µm. Because the spine's and the engine's clock trees are built separately, a further 50 ps is allowed for the skew between them.
 
 =================================  ========
 Item                               ps
@@ -163,31 +183,50 @@ Period                             1176
 Setup uncertainty                  35
 Allowance for skew between trees   50
 Spine share, each way              650
-Engine port delay in the SDC       700
+Engine port delay, maximum         700
 Left inside the engine, each way   441
 =================================  ========
 
-The engine's SDC carries 700 ps of input and output delay, the spine's share plus the skew allowance. The flat timing run across both levels checks these shares against the placed spine.
+The maximum input and output delay of every engine port is the spine's share plus the skew allowance, so 1176 − 35 − 650 − 50 = 441 ps remain inside the engine. For hold, the allowance is taken off the fastest clock-to-output of a spine register (about 30 ps at FF) on inputs, which gives a minimum input delay of −20 ps. On outputs it is added to the spine register's hold time (about 10 ps at FF), which gives a minimum output delay of −60 ps. In mode shift each port gets half the 10 ns cycle outside the engine (5.0 ns), which covers the cluster's 4.0 ns scan budget and the wire through the spine, and keeps the same minimum delays. All delays count from the mean clock arrival at the engine's registers.
+
+The flat timing run across both levels checks these shares against the routed spine. Over both levels the clk sinks spread by 34.4 ps at SS and 24.4 ps at FF (run C5), within the allowance.
 
 Power and IR drop
 -----------------
 
-=================================  ============================
-Item                               Estimate
-=================================  ============================
-SRAMs, 32 × 2.5 mW                 80 mW
-Standard cells at full load        about 14 mW
-Total                              about 95 mW
-Density over the die               about 1.3 W/mm²
-Density inside an engine           about 1.5 W/mm²
-=================================  ============================
+=================================  ===============  ==================================
+Item                               Estimate         Measured
+=================================  ===============  ==================================
+SRAMs, 32 × 2.5 mW                 80 mW            not measured
+Standard cells at full load        about 14 mW      18.66 mW (run C4, load window)
+Total                              about 95 mW      117.4 mW by the sign-off (run C5)
+Density over the die               about 1.3 W/mm²  1.52 W/mm² (run C5)
+Density inside an engine           about 1.5 W/mm²  1.72 W/mm² (run E7)
+=================================  ===============  ==================================
 
-The SRAM figure is an estimate, because the macro's view is typical only. The static drop budget of 3% per rail is shared between the levels because their drops add: 2.5% for the cluster and 0.5% inside an engine, whose own drop from its M6 pins is expected near 0.2%. The top's sources are the bumps of the chip above, modelled as the M9 strap segments under each bump pad, on a 50 µm pitch per rail.
+The SRAMs' 2.5 mW each is the specification's estimate. No SRAM power has been measured, because the kit's SRAM is an abstract whose only view is typical. The sign-off adds the 2.5 mW to every SRAM on top of the power that this view gives, so its SRAM figures below are estimates too.
+
+The sign-off measures power at SS with the activity of the testbench's workload run, and splits it as follows. The top's run takes each engine at 29.05 mW, the figure of the engine's own run.
+
+=========================================  ========  =========  =======  ======
+Part (mW)                                  Internal  Switching  Leakage  Total
+=========================================  ========  =========  =======  ======
+Engine SRAMs, typical-only view            6.47      0.07       1.03     7.58
+Engine SRAMs, 8 × 2.5 mW added                                           20.00
+Engine standard cells                      0.78      0.53       0.16     1.47
+One engine (run E7)                                                      29.05
+Top level's own standard cells (run C5)    0.71      0.42       0.03     1.16
+Cluster, four engines and the top (C5)                                   117.36
+=========================================  ========  =========  =======  ======
+
+This power is the average over the whole workload run of 31.1 µs, which holds the bring-up and table writes, 8,000 candidates in 9.4 µs and an idle tail. Its standard-cell power over both levels (7.05 mW) is therefore well below full load. The idle-power check takes the load window alone, in which the standard cells draw 18.66 mW and the SRAMs' view gives 78.50 mW for all 32 banks, close to the estimate of 80 mW (run C4).
+
+The static drop budget of 3% per rail is shared between the levels because their drops add: 2.5% for the cluster and 0.5% inside an engine, whose own drop from its M6 pins is expected near 0.2%. The top's sources are the bumps of the chip above, modelled as the M9 strap segments under each bump pad, on a 50 µm pitch per rail. The engine's drop check takes its current from the engine's 29.05 mW above, and the top's from 29.05 mW for each engine and the top's own cells. The drops therefore rest on the measured power with the 2.5 mW estimate added for every SRAM, averaged over the whole workload run and not taken at full load. The integration notes, section Bumps and IR drop, give the measured drops.
 
 Idle power
 ~~~~~~~~~~
 
-At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in SLVT. Flops and clock buffers are therefore RVT, LVT and SLVT go only on paths that need them, and SLVT stays near 10% of cells against the limit of 25%. With about 14 mW of standard-cell power at full load, leakage is then near 0.9 mW, about 6% of full load. When the cluster is idle, the root gates stop the spine and engine trees, and only the time base, the walkers and the synchronizers keep toggling. Refresh passes of all engines run together as one burst. At the operating TICK_SHIFT of 10, one pass of about 1,030 cycles runs every 2^14 ticks (about 19.7 ms), so refresh adds little, and idle power is expected near 7% of full load against the limit of 15%.
+At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in SLVT. Flops and clock buffers are therefore RVT, LVT and SLVT go only on paths that need them, and SLVT stays near 10% of cells against the limit of 25%. With about 14 mW of standard-cell power at full load, leakage is then near 0.9 mW, about 6% of full load. When the cluster is idle, the root gates stop the spine and engine trees, and only the time base, the walkers and the synchronizers keep toggling. Refresh passes of all engines run together as one burst. At the operating TICK_SHIFT of 10, one pass of about 1,030 cycles runs every 2^14 ticks (about 19.7 ms), so refresh adds little, and idle power is expected near 7% of full load against the limit of 15%. The idle-power check measured 1.27 mW idle against 18.66 mW at full load, 6.80% (run C4), and the integration notes, section Idle power, describe how.
 
 RTL freeze
 ----------

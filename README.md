@@ -3,9 +3,8 @@
 Carson-TM is the hierarchical scheduler and shaper cluster of one traffic direction of an access-network processor. It takes one dequeue candidate per cycle from the buffer manager, checks and charges token buckets and deficit counters at the queue, subscriber-group and port levels, and returns grant or defer in request order. Four mirrored hardened engines (`tm_engine`, eight 256x64 SRAMs each) sit around a spine (`tm_spine`) in the top level `tm_cluster`, built in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
 <img src="doc/images/cluster_final.png" width="260" alt="Routed cluster: four engines around the spine">
-<img src="doc/images/engine_final.png" width="200" alt="Routed engine: SRAM bands north and south, logic between">
 
-The design is **not signed off**. Both levels are routed to GDS and pass every check of the sign-off command but one: the engine's mutants (22 of 30 caught, 26 needed). It is listed with the other open items in [signoff/pending](signoff/pending).
+The design is **not signed off**. Both levels are routed to GDS and pass every check of the sign-off command but one: the engine's mutants (22 of 30 caught, 26 needed). It is listed in [signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
@@ -57,6 +56,6 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 
 Closed: the specification, RTL at full size (frozen at 3dfb2c3, with two later changes for failing tests recorded in the runs), the self-checking bench (twelve runs, lines 99.4% and branches 98.0% covered, the top's mutants 26 of 30 and 17 of 20), three protocol models, constraints by mode, both levels routed to GDS with hand-off views, the engine's sign-off on every check but mutants, flat timing, skew, idle power, SLVT share and scan shift within their targets.
 
-Open, with figures in [signoff/pending](signoff/pending): the engine's mutants (22 of 30 caught; the survivors change no output under legal traffic or need a reset mid-update, see [runs/mutants.rst](runs/mutants.rst)), and the locked cell counts, which are twice the specification's estimates. `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one.
+Open, with its figure in [signoff/pending](signoff/pending): the engine's mutants (22 of 30 caught; the survivors change no output under legal traffic or need a reset mid-update, see [runs/mutants.rst](runs/mutants.rst)). The plan's section Cell counts compares the locked cell counts, twice the specification's estimates, with the synthesized counts. `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one.
 
 Figures in this file come from the runs named; the last layout and sign-off runs are on commit b971eac.
