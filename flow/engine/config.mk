@@ -33,6 +33,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 1.3
 export FLOORPLAN_MARGIN = 0.54
+
+# Core frozen with the RTL (run E5's outline), inside the die of 114.156 x
+# 147.960 um that the top and the limits hold
+export FLOORPLAN_CORE_UM = 113.076 146.880
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 

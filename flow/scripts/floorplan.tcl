@@ -37,6 +37,14 @@ set width [expr {round($width / $site_width) * $site_width}]
 set rows [expr {2 * round($aspect * $width / $row_height / 2.0)}]
 set height [expr {$rows * $row_height}]
 
+# Keep the core frozen at RTL freeze where one is given, so that later
+# netlists change the utilization and not the outline
+if {[info exists ::env(FLOORPLAN_CORE_UM)]} {
+  lassign $::env(FLOORPLAN_CORE_UM) width height
+  puts [format "floorplan: core frozen at %.3f x %.3f um, %.3f x %.3f um from the cells" \
+    $width $height [expr {sqrt($core_area / $aspect)}] [expr {$aspect * sqrt($core_area / $aspect)}]]
+}
+
 # Keep a margin of whole rows and sites between core and die
 set margin_y [expr {round($::env(FLOORPLAN_MARGIN) / $row_height) * $row_height}]
 set margin_x [expr {round($::env(FLOORPLAN_MARGIN) / $site_width) * $site_width}]
