@@ -68,7 +68,9 @@ FLAT_INPUTS := $(FLAT_ENGINE_NETLIST) $(FLAT_CLUSTER_NETLIST) $(sort $(foreach c
 
 .PHONY: flat-timing skew flat-timing-fails skew-fails
 
-# Setup and hold in every mode at both corners
+# Setup and hold in every mode at both corners, with the worst paths across
+# the engine boundary gathered in one table
+FLAT_BOUNDARY = $(FLAT_BUILD)/flat/boundary.txt
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BUILD)/flat
 	@status=0; \
@@ -77,6 +79,12 @@ flat-timing: $(FLAT_INPUTS)
 	  $(call flat_settings,$(mode),$(corner),$(FLAT_ROOT)/constraints/cluster_$(mode).sdc) \
 	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/flat_timing.tcl 2>&1 \
 	    | tee $(FLAT_BUILD)/flat/$(mode)_$(corner).log | $(FLAT_SHOW) || status=1;)) \
+	echo "mode corner check direction slack_ps endpoints startpoint endpoint" > $(FLAT_BOUNDARY); \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  grep '^flat_timing: boundary $(mode) $(corner) ' $(FLAT_BUILD)/flat/$(mode)_$(corner).log \
+	    | cut -d ' ' -f 3- >> $(FLAT_BOUNDARY) || status=1;)) \
+	echo "flat-timing: paths across the engine boundary, slack in ps, in $(FLAT_BOUNDARY)"; \
+	awk '{ printf "  %-5s %-6s %-5s %-13s %8s %9s\n", $$1, $$2, $$3, $$4, $$5, $$6 }' $(FLAT_BOUNDARY); \
 	exit $$status
 
 # Spread of clk arrival over every sink of both levels, at both corners
@@ -108,8 +116,11 @@ $(FLAT_BUILD)/estimate/tm_cluster.spef: $(FLAT_CLUSTER_BUILD)/placed.def $(FLAT_
 	  $(FLAT_SESSION) $(FLAT_ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^estimate_spef:' $@.log
 
-# A clock of 600 ps in a copy of the functional constraints must fail setup
+# A clock of 600 ps in a copy of the functional constraints must fail setup,
+# and a copy that cuts every path through the engine pins must fail for want
+# of boundary paths
 FLAT_FAULT_SDC := $(FLAT_BUILD)/faults/cluster_func_600.sdc
+FLAT_CUT_SDC := $(FLAT_BUILD)/faults/cluster_func_cut.sdc
 flat-timing-fails: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BUILD)/faults
 	sed -e 's/^create_clock -name clk -period 1176 /create_clock -name clk -period 600 /' \
@@ -122,6 +133,15 @@ flat-timing-fails: $(FLAT_INPUTS)
 	@$(FLAT_SHOW) $(FLAT_BUILD)/faults/flat_timing.log | grep -E 'FAIL|WNS'
 	@grep -q '^flat_timing: FAIL setup slack' $(FLAT_BUILD)/faults/flat_timing.log
 	@echo "flat-timing-fails: the check failed on the 600 ps clock, as it must"
+	{ cat $(FLAT_ROOT)/constraints/cluster_func.sdc; \
+	  echo 'set_false_path -through [get_pins -of_objects [get_cells -filter "ref_name == tm_engine" *]]'; } > $(FLAT_CUT_SDC)
+	@echo "flat-timing-fails: func at SS with every path through the engine pins cut, log in $(FLAT_BUILD)/faults/flat_boundary.log"
+	@if $(call flat_settings,func,SS,$(FLAT_CUT_SDC)) FLAT_REPORTS=$(FLAT_BUILD)/faults/cut FLAT_COMPARE= \
+	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/flat_timing.tcl > $(FLAT_BUILD)/faults/flat_boundary.log 2>&1; then \
+	  echo "flat-timing-fails: FAIL the check passed a boundary without paths"; exit 1; fi
+	@grep '^flat_timing: FAIL no' $(FLAT_BUILD)/faults/flat_boundary.log
+	@grep -q '^flat_timing: FAIL no setup path top_to_block' $(FLAT_BUILD)/faults/flat_boundary.log
+	@echo "flat-timing-fails: the check failed on the cut boundary, as it must"
 
 # A limit of 20 ps must fail on the routed trees
 skew-fails: $(FLAT_INPUTS)
