@@ -12,7 +12,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
-  own-checks signoff clean
+  own-checks signoff handoff handoff-fails check-floorplan-abstract-fails clean
 
 all: place
 
@@ -67,6 +67,18 @@ check-floorplan-fails: engine
 	  echo "check-floorplan-fails: FAIL the check passed a turned bank"; exit 1; fi
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
 
+# Show the floorplan check failing on the built engine abstract with clk and
+# rst_n swapped. It needs the engine's views (make handoff or make signoff).
+ABSTRACT_FAULT = build/lead/swapped
+
+check-floorplan-abstract-fails:
+	scripts/floorplan_fault.sh --swap-pins build/engine/tm_engine.lef $(ABSTRACT_FAULT).lef clk rst_n
+	if $(LEVEL_MAKE) LEVEL=engine check-floorplan CHECK_ABSTRACT=$(ABSTRACT_FAULT).lef \
+	    | tee $(ABSTRACT_FAULT).log; then \
+	  echo "check-floorplan-abstract-fails: FAIL the check passed swapped pins"; exit 1; fi
+	grep -q 'FAIL abstract pin order' $(ABSTRACT_FAULT).log
+	@echo "check-floorplan-abstract-fails: the check failed on the swapped pins, as it must"
+
 # Flat timing and skew across both levels, from the routed levels
 FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat_checks.mk FLAT_THREADS=$(CORES)
 
@@ -106,9 +118,9 @@ scan scan-fails power power-fails xcheck xcheck-fails:
 
 # Own checks of the targets that sign-off does not measure
 own-checks:
-	$(MAKE) -k check-floorplan flat-timing skew vt-share ir-sum scan power xcheck \
-	  check-floorplan-fails flat-timing-fails skew-fails vt-share-fails ir-sum-fails \
-	  scan-fails power-fails xcheck-fails
+	$(MAKE) -k check-floorplan flat-timing skew vt-share ir-sum scan power xcheck handoff \
+	  check-floorplan-fails check-floorplan-abstract-fails flat-timing-fails skew-fails \
+	  vt-share-fails ir-sum-fails scan-fails power-fails xcheck-fails handoff-fails
 
 # Every level from the RTL to GDS, the sign-off command at each level, and the
 # own checks. Outside continuous integration; a failure is the next work.
@@ -122,5 +134,31 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
+# Hand-off views of both levels, built by the same stages as in sign-off and
+# collected under build/handoff. After make signoff it only collects.
+HANDOFF = build/handoff
+HANDOFF_CHECK = python3 scripts/check_handoff.py
+
+handoff:
+	$(LEVEL_MAKE) LEVEL=engine final views
+	$(LEVEL_MAKE) LEVEL=cluster final views
+	$(HANDOFF_CHECK) $(HANDOFF) --collect-from build
+
+# Show the hand-off check failing on a linked copy of the set with one
+# parasitics file missing and one timing view empty
+HANDOFF_FAULT = build/lead/handoff
+
+handoff-fails: handoff
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_FAULT)/
+	rm $(HANDOFF_FAULT)/cluster/tm_cluster_typical.spef $(HANDOFF_FAULT)/engine/tm_engine_fast.lib
+	touch $(HANDOFF_FAULT)/engine/tm_engine_fast.lib
+	if $(HANDOFF_CHECK) $(HANDOFF_FAULT) | tee $(HANDOFF_FAULT).log; then \
+	  echo "handoff-fails: FAIL the check passed an incomplete set"; exit 1; fi
+	grep -q '^check_handoff: FAIL missing cluster/tm_cluster_typical.spef' $(HANDOFF_FAULT).log
+	grep -q '^check_handoff: FAIL empty engine/tm_engine_fast.lib' $(HANDOFF_FAULT).log
+	@echo "handoff-fails: the check failed on the missing parasitics and the empty timing view, as it must"
+
 clean:
-	rm -rf build/engine build/cluster build/signoff build/lead
+	rm -rf build/engine build/cluster build/signoff build/lead build/handoff

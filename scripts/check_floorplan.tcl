@@ -105,6 +105,75 @@ proc pin_layer {bterm} {
   return none
 }
 
+# Compare pins, given as {y name} pairs, with the order of the integration
+# notes, north to south and buses from the top bit down
+set pin_order {resp_valid resp_op resp_rob resp_grant resp_token_short resp_deficit_short resp_rdata
+  req_valid req_op req_rob req_table req_queue clk rst_n req_length now_tick req_group req_port
+  req_wdata scan_en test_mode scan_in scan_out}
+
+proc check_pin_order {what pins} {
+  global pin_order
+  set groups {}
+  set previous_bit ""
+  set bus_wrong 0
+  foreach entry [lsort -integer -decreasing -index 0 $pins] {
+    set name [lindex $entry 1]
+    set group $name
+    set bit ""
+    regexp {^([A-Za-z_]+)\[([0-9]+)\]$} $name -> group bit
+    if {[lindex $groups end] ne $group} {
+      lappend groups $group
+    } elseif {$bit ne "" && $previous_bit ne "" && $bit != $previous_bit - 1} {
+      incr bus_wrong
+    }
+    set previous_bit $bit
+  }
+  if {[join $groups " "] ne [join $pin_order " "]} {
+    fail "$what north to south is {$groups}"
+  } elseif {$bus_wrong > 0} {
+    fail "$what has $bus_wrong bus bits out of order from the top bit down"
+  } else {
+    pass "$what north to south matches the integration notes, buses from the top bit down"
+  }
+}
+
+# Read the abstract of the level and check its signal pins
+proc check_abstract {lef name placed_names} {
+  read_lef $lef
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    fail "abstract $lef holds no macro $name"
+    return
+  }
+  set width [$master getWidth]
+  set pins {}
+  set names {}
+  set off_edge 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    if {$box eq ""} {
+      fail "abstract pin [$mterm getName] has no shape"
+      continue
+    }
+    if {[$box xMax] != $width || [[$box getTechLayer] getName] ne "M4"} {
+      incr off_edge
+    }
+    lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] [$mterm getName]]
+    lappend names [$mterm getName]
+  }
+  puts "  abstract $lef, [llength $names] signal pins"
+  if {[lsort $names] ne [lsort $placed_names]} {
+    fail "abstract signal pins differ from the placed pins"
+  }
+  if {$off_edge > 0} {
+    fail "$off_edge abstract pins off the east edge or off M4"
+  } else {
+    pass "every abstract signal pin on the east edge on M4"
+  }
+  check_pin_order "abstract pin order" $pins
+}
+
 # Trace one scan chain
 proc follow_chain {start_net} {
   set net $start_net
@@ -285,36 +354,23 @@ if {$level eq "engine"} {
   }
 
   # Compare the order along the edge, north to south, with the integration notes
-  set order {resp_valid resp_op resp_rob resp_grant resp_token_short resp_deficit_short resp_rdata
-    req_valid req_op req_rob req_table req_queue clk rst_n req_length now_tick req_group req_port
-    req_wdata scan_en test_mode scan_in scan_out}
   set placed {}
+  set placed_names {}
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     lappend placed [list [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName]]
+    lappend placed_names [$bterm getName]
   }
-  set groups {}
-  set previous_bit ""
-  set bus_wrong 0
-  foreach entry [lsort -integer -decreasing -index 0 $placed] {
-    set name [lindex $entry 1]
-    set group $name
-    set bit ""
-    regexp {^([A-Za-z_]+)\[([0-9]+)\]$} $name -> group bit
-    if {[lindex $groups end] ne $group} {
-      lappend groups $group
-    } elseif {$bit ne "" && $previous_bit ne "" && $bit != $previous_bit - 1} {
-      incr bus_wrong
-    }
-    set previous_bit $bit
-  }
-  if {[join $groups " "] ne [join $order " "]} {
-    fail "pin order north to south is {$groups}"
-  } elseif {$bus_wrong > 0} {
-    fail "$bus_wrong bus bits out of order from the top bit down"
+  check_pin_order "pin order" $placed
+
+  # Hold the built abstract to the same edge, layer and order
+  if {![info exists ::env(CHECK_ABSTRACT)] || $::env(CHECK_ABSTRACT) eq ""} {
+    puts "  note no built abstract, so only the placed pins are checked"
+  } elseif {![file exists $::env(CHECK_ABSTRACT)]} {
+    fail "missing abstract $::env(CHECK_ABSTRACT)"
   } else {
-    pass "pin order north to south matches the integration notes, buses from the top bit down"
+    check_abstract $::env(CHECK_ABSTRACT) [$block getName] $placed_names
   }
 
   puts "routing layers"

@@ -77,20 +77,56 @@ foreach {side word} {max setup min hold} {
   }
 }
 
-# Report the paths that cross the block boundary
+# Split the registers into those of the top and those of the blocks
 set block_inputs [get_pins -of_objects $blocks -filter "direction == input"]
 set block_outputs [get_pins -of_objects $blocks -filter "direction == output"]
-foreach {side word} {max setup min hold} {
-  foreach {pins where} [list $block_inputs "into the blocks" $block_outputs "out of the blocks"] {
-    set path [lindex [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1] 0]
-    if {$path eq ""} {
-      puts "$check: $word $where: no path"
-      continue
-    }
-    puts [format "%s: %s %s: %.1f ps, %s -> %s" $check $word $where [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+set top_registers {}
+foreach cell [all_registers -cells] {
+  if {[lindex [split [get_full_name $cell] /] 0] ni $block_names} {
+    lappend top_registers $cell
   }
 }
+puts "$check: [llength $block_inputs] input and [llength $block_outputs] output pins on the blocks, [llength $top_registers] registers in the top"
+
+# Summarize the paths across the block boundary, one line for each check
+# and direction. Paths between the top's registers and the blocks must
+# exist, so that a boundary that the timer no longer sees cannot pass as
+# zero. Paths between the top's ports and the blocks are listed where the
+# mode constrains them.
+set directions [list \
+  top_to_block [list -from $top_registers -through $block_inputs] 1 \
+  block_to_top [list -through $block_outputs -to $top_registers] 1 \
+  port_to_block [list -from [all_inputs -no_clocks] -through $block_inputs] 0 \
+  block_to_port [list -through $block_outputs -to [all_outputs]] 0]
+puts "$check: boundary summary: mode corner check direction slack_ps endpoints startpoint endpoint"
+foreach {side word} {max setup min hold} {
+  foreach {direction selection required} $directions {
+    set paths {}
+    if {[llength $top_registers] && [llength $block_inputs] && [llength $block_outputs]
+        && [catch {find_timing_paths -path_delay $side {*}$selection -group_path_count 100000 -endpoint_path_count 1} paths]} {
+      lappend problems "$word paths $direction: $paths"
+      set paths {}
+    }
+    set worst_path ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst_path eq "" || $slack < [get_property $worst_path slack]} {
+        set worst_path $path
+      }
+    }
+    if {$worst_path eq ""} {
+      puts "$check: boundary $mode $corner $word $direction none 0 - -"
+      if {$required} {
+        lappend problems "no $word path $direction across the boundary of $::env(FLAT_BLOCK)"
+      }
+      continue
+    }
+    puts [format "%s: boundary %s %s %s %s %.1f %d %s %s" $check $mode $corner $word $direction \
+      [get_property $worst_path slack] [llength $paths] [get_full_name [get_property $worst_path startpoint]] \
+      [get_full_name [get_property $worst_path endpoint]]]
+  }
+}
+puts "$check: boundary summary end"
 
 # Write the full reports
 set reports [expr {[info exists ::env(FLAT_REPORTS)] && $::env(FLAT_REPORTS) ne "" ? $::env(FLAT_REPORTS) : "."}]
