@@ -1,7 +1,7 @@
 -- Engine read-modify-write pipeline
 
 const
-  THREADS: 4;
+  THREADS: 6;
   NODES: 4;
   CACHE_ENTRIES: 3;
   LAG_MAX: 7;
@@ -10,11 +10,19 @@ const
   EVEN_PHASE: true;
   REPLACE_LEAST_RECENTLY_WRITTEN: true;
   FORWARD_LAST: true;
+  ROTATE_ALLOCATION: true;
+  TABLE_ALONE: true;
 
 type
-  Node: 0..NODES - 1;
-  Bank: 0..1;
-  Thread: scalarset(THREADS);
+  -- Banks and rows are scalarsets, so a state and its copy with the two banks
+  -- or the two rows of each bank swapped are explored once
+  Bank: scalarset(2);
+  Row: scalarset(NODES / 2);
+  Node: record
+    bank: Bank;
+    row: Row;
+  end;
+  Thread: 0..THREADS - 1;
   Age: 0..7;
   Lag: 0..LAG_MAX;
   Count: 0..7;
@@ -52,17 +60,19 @@ type
 
 var
   contexts: array [Thread] of Context;
-  state_bank: array [Node] of Lag;
+  state_bank: array [Bank] of array [Row] of Lag;
   cache: array [Slot] of Entry;
   write_back: WriteBack;
+
+  -- Lowest context above the one allocated last (THREADS for none), context
+  -- whose table operation wrote the lane, and contexts allocated since reset
+  after_last: 0..THREADS;
+  table_lane: Thread;
+  used: array [Thread] of boolean;
+
   phase: 0..1;
   since_op: Spacing;
   since_candidate: Spacing;
-
-function BankOf(n: Node): Bank;
-begin
-  return n / 2;
-end;
 
 function IsStateOp(k: Kind): boolean;
 begin
@@ -133,7 +143,7 @@ end;
 -- Admission rules kept by the spine
 function CanStart(): boolean;
 begin
-  return (phase = 0 | !EVEN_PHASE) & since_op >= 2 & !TableBusy();
+  return (phase = 0 | !EVEN_PHASE) & since_op >= 2 & (!TableBusy() | !TABLE_ALONE);
 end;
 
 function CanPresent(k: Kind): boolean;
@@ -145,7 +155,7 @@ begin
     return since_candidate >= 4;
   end;
   if IsTableOp(k) then
-    return !Outstanding();
+    return !Outstanding() | !TABLE_ALONE;
   end;
   return true;
 end;
@@ -187,7 +197,7 @@ procedure Arrive(n: Node);
 var
   s: -1..CACHE_ENTRIES - 1;
 begin
-  state_bank[n] := Increment(state_bank[n]);
+  state_bank[n.bank][n.row] := Increment(state_bank[n.bank][n.row]);
 
   s := CacheFind(n);
   if s >= 0 then
@@ -218,34 +228,37 @@ procedure FreeContext(t: Thread);
 begin
   undefine contexts[t];
   contexts[t].busy := false;
+  if !isundefined(table_lane) then
+    if table_lane = t then
+      undefine table_lane;
+    end;
+  end;
 end;
 
--- One clock edge, with an optional operation presented in this cycle
-procedure Cycle(present: boolean; k: Kind; n: Node);
+-- One clock edge of the stages behind E0
+procedure Edge();
 var
   reading: boolean;
   chosen: Thread;
   newest: Thread;
-  free: Thread;
   found: boolean;
   forward: boolean;
   s: -1..CACHE_ENTRIES - 1;
   source_lag: Lag;
   operand: Lag;
-  sharing: Count;
 begin
   -- Check the single port of each bank
   for b: Bank do
     reading := exists t: Thread do
-      contexts[t].busy & contexts[t].age = 1 & BankOf(contexts[t].node) = b
+      contexts[t].busy & contexts[t].age = 1 & contexts[t].node.bank = b
       & ReadsState(contexts[t].kind) end;
-    if reading & write_back.valid & !write_back.config & BankOf(write_back.node) = b then
+    if reading & write_back.valid & !write_back.config & write_back.node.bank = b then
       error "state bank read in E1 and written in E8 in one cycle";
     end;
     reading := exists t: Thread do
-      contexts[t].busy & contexts[t].age = 1 & BankOf(contexts[t].node) = b
+      contexts[t].busy & contexts[t].age = 1 & contexts[t].node.bank = b
       & ReadsConfig(contexts[t].kind) end;
-    if reading & write_back.valid & write_back.config & BankOf(write_back.node) = b then
+    if reading & write_back.valid & write_back.config & write_back.node.bank = b then
       error "configuration bank read in E1 and written in E8 in one cycle";
     end;
   end;
@@ -254,7 +267,7 @@ begin
   for t: Thread do
     if contexts[t].busy & contexts[t].age = 1 then
       if ReadsState(contexts[t].kind) then
-        contexts[t].bank_lag := state_bank[contexts[t].node];
+        contexts[t].bank_lag := state_bank[contexts[t].node.bank][contexts[t].node.row];
       end;
       if ReadsConfig(contexts[t].kind) then
         assert !(exists u: Thread do u != t & contexts[u].busy & contexts[u].kind = WRITE_CONFIG
@@ -268,7 +281,7 @@ begin
   -- E8 write-back
   if write_back.valid then
     if !write_back.config then
-      state_bank[write_back.node] := write_back.lag;
+      state_bank[write_back.node.bank][write_back.node.row] := write_back.lag;
     end;
     undefine write_back;
     write_back.valid := false;
@@ -296,6 +309,11 @@ begin
 
   if found then
     contexts[chosen].issued := true;
+
+    if IsTableOp(contexts[chosen].kind) then
+      assert !isundefined(table_lane) & table_lane = chosen
+        "E3 took the lane of another table operation";
+    end;
 
     -- Take last from the newest issued operation, else cache, else bank
     if IsUpdate(contexts[chosen].kind) & contexts[chosen].kind != WRITE_STATE then
@@ -366,6 +384,10 @@ begin
         contexts[t].result_lag := contexts[t].expect - 1;
         CacheWrite(contexts[t].node, contexts[t].result_lag);
       end;
+
+      undefine contexts[t].bank_lag;
+      undefine contexts[t].cache_hit;
+      undefine contexts[t].cache_lag;
     end;
   end;
 
@@ -393,58 +415,80 @@ begin
     end;
   end;
 
-  -- E0 allocation
-  if present then
-    found := false;
-    for t: Thread do
-      if !contexts[t].busy & !found then
-        free := t;
-        found := true;
-      end;
-    end;
-    assert found "no free context for an operation entering E0";
+  phase := 1 - phase;
+end;
 
-    sharing := 0;
-    for t: Thread do
-      if contexts[t].busy & !contexts[t].issued & contexts[t].node = n
-         & IsStateOp(contexts[t].kind) = IsStateOp(k) then
-        sharing := sharing + 1;
-      end;
+-- Allocate a context to an operation entering E0. The search starts above the
+-- context allocated last and wraps to the lowest free one, as in the RTL.
+procedure Enter(k: Kind; n: Node);
+var
+  free: Thread;
+  found: boolean;
+  sharing: Count;
+begin
+  found := false;
+  for t: Thread do
+    if !found & !contexts[t].busy & t >= after_last then
+      free := t;
+      found := true;
     end;
+  end;
+  for t: Thread do
+    if !found & !contexts[t].busy then
+      free := t;
+      found := true;
+    end;
+  end;
+  assert found "no free context for an operation entering E0";
+  if ROTATE_ALLOCATION then
+    after_last := free + 1;
+  end;
+  used[free] := true;
+  if IsTableOp(k) then
+    table_lane := free;
+  end;
 
-    if IsUpdate(k) then
-      Arrive(n);
-    end;
-
-    contexts[free].busy := true;
-    contexts[free].kind := k;
-    contexts[free].node := n;
-    contexts[free].age := 0;
-    contexts[free].issued := false;
-    contexts[free].count := ReadCount(k) + sharing;
-    if IsUpdate(k) then
-      contexts[free].expect := 1;
-    else
-      contexts[free].expect := 0;
-    end;
-
-    since_op := 1;
-    if k = CANDIDATE then
-      since_candidate := 1;
-    elsif since_candidate < 4 then
-      since_candidate := since_candidate + 1;
-    end;
-  else
-    -- Count only up to the admission limits to keep idle states merged
-    if since_op < 2 then
-      since_op := since_op + 1;
-    end;
-    if since_candidate < 4 then
-      since_candidate := since_candidate + 1;
+  sharing := 0;
+  for t: Thread do
+    if contexts[t].busy & !contexts[t].issued & contexts[t].node = n
+       & IsStateOp(contexts[t].kind) = IsStateOp(k) then
+      sharing := sharing + 1;
     end;
   end;
 
-  phase := 1 - phase;
+  if IsUpdate(k) then
+    Arrive(n);
+  end;
+
+  contexts[free].busy := true;
+  contexts[free].kind := k;
+  contexts[free].node := n;
+  contexts[free].age := 0;
+  contexts[free].issued := false;
+  contexts[free].count := ReadCount(k) + sharing;
+  if IsUpdate(k) then
+    contexts[free].expect := 1;
+  else
+    contexts[free].expect := 0;
+  end;
+
+  since_op := 1;
+  if k = CANDIDATE then
+    since_candidate := 1;
+  elsif since_candidate < 4 then
+    since_candidate := since_candidate + 1;
+  end;
+end;
+
+-- Count only up to the admission limits to keep idle states merged
+procedure EnterNothing();
+begin
+  if since_op < 2 then
+    since_op := since_op + 1;
+  end;
+  if since_candidate < 4 then
+    since_candidate := since_candidate + 1;
+  end;
 end;
 
 startstate "after reset"
@@ -452,8 +496,13 @@ begin
   for t: Thread do
     FreeContext(t);
   end;
-  for n: Node do
-    state_bank[n] := 0;
+  for b: Bank do
+    for r: Row do
+      state_bank[b][r] := 0;
+    end;
+  end;
+  for t: Thread do
+    used[t] := false;
   end;
   for s: Slot do
     undefine cache[s];
@@ -461,32 +510,56 @@ begin
   end;
   undefine write_back;
   write_back.valid := false;
+  after_last := THREADS;
+  undefine table_lane;
   phase := 0;
   since_op := 2;
   since_candidate := 4;
 end;
 
+-- Step the odd cycle with the even one, since nothing can enter in it
 rule "idle cycle"
   true
 ==>
 begin
-  Cycle(false, CANDIDATE, 0);
+  Edge();
+  EnterNothing();
+  if EVEN_PHASE then
+    Edge();
+    EnterNothing();
+  end;
 end;
 
-ruleset k: Kind; n: Node do
+ruleset k: Kind; b: Bank; r: Row do
   rule "operation presented"
     CanPresent(k)
   ==>
+  var
+    n: Node;
   begin
-    Cycle(true, k, n);
+    n.bank := b;
+    n.row := r;
+    Edge();
+    Enter(k, n);
+    if EVEN_PHASE then
+      Edge();
+      EnterNothing();
+    end;
   end;
 end;
 
 -- Sequential reference once the engine is empty
 invariant "bank and cache hold every update once the engine is empty"
   (AnyBusy() | write_back.valid)
-  | ((forall n: Node do state_bank[n] = 0 end)
+  | ((forall b: Bank do forall r: Row do state_bank[b][r] = 0 end end)
      & (forall s: Slot do !cache[s].valid | cache[s].lag = 0 end));
 
 liveness "engine drains"
   !AnyBusy() & !write_back.valid;
+
+-- Every context must serve in ordinary traffic, table operations included
+cover "every context takes an operation"
+  forall t: Thread do used[t] end;
+
+cover "the last context takes a table operation"
+  contexts[THREADS - 1].busy & IsTableOp(contexts[THREADS - 1].kind);

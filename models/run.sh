@@ -84,6 +84,9 @@ check engine_pipeline "E6 operand lost or repeated an update" REPLACE_LEAST_RECE
 check engine_pipeline "E6 operand lost or repeated an update" CACHE_ENTRIES=2
 check engine_pipeline "E3 took a stale or future last" FORWARD_LAST=false
 check engine_pipeline "no free context" THREADS=3
+check engine_pipeline 'cover "every context takes an operation" not hit' ROTATE_ALLOCATION=false
+check engine_pipeline 'cover "the last context takes a table operation" not hit' ROTATE_ALLOCATION=false THREADS=4
+check engine_pipeline "E3 took the lane of another table operation" TABLE_ALONE=false
 
 # Spine, engine, reorder buffer and APB messages
 check messages pass

@@ -17,12 +17,76 @@ Draw   Mutant                                          Check in the readback run
                                                        back
 =====  ==============================================  ===================================================
 
-With these the top catches 26 of 30 and 17 of 20 (build of commit b971eac). The survivors left at the top change no output under traffic that the interface allows, for these reasons, each confirmed by probing the clean design across all twelve runs:
+With these the top caught 26 of 30 and 17 of 20 (build of commit b971eac). The survivors left at the top change no output under traffic that the interface allows, for these reasons, each confirmed by probing the clean design across all twelve runs:
 
 - the abandon flag of the clk side of the handshake matters only if the request falls and rises again while a table command is with its engine, which lasts at most 14.1 ns, against at least 30 ns for a pclk reset and a new access;
-- contexts 4 and 5 are never allocated, because operations enter at least two cycles apart, a context is freed as it leaves E7 and allocation takes the lowest free one, so at most four are busy at THREADS 6;
 - an invalid cache entry is looked up only in the restamp pass after a reset, whose restamp ignores the looked-up last;
 - a table command issued with operations still outstanding finds them through the cache forwarding, which gives the order the interface allows, only earlier;
 - the request value register reloads pwdata, which APB holds steady through the transfer.
 
-The engine's draw still catches 21 or 22 of 30. Its survivors are of the same kinds (contexts 4 and 5, table-code bits only table operations read, write data of lanes without a write enable, the dependency list read only after allocation) plus two cache entries that stay valid across a clk reset. Those two could be reached only by a candidate dropped by a clk reset between E6 and E8, and the interface now states that such a candidate may have charged some of its levels. The engine's mutant item stays open in signoff/pending.
+Contexts 4 and 5 were never allocated then, and their bits left two more survivors at each level.
+
+Round-robin allocation
+----------------------
+
+Commit 8d9d9aa allocates engine contexts round-robin and keeps the table lane in one register for the engine, so every context now serves in ordinary traffic. The sign-off mutant check was repeated at both levels on that commit with the same twelve runs and no bench change, as checks lock, design, bench, coverage and mutants only:
+
+=======  ========================  =============  ==================
+Level    Build                     All, of 30     Control, of 20
+=======  ========================  =============  ==================
+engine   run E6 (3dfb2c3)          22             17
+engine   8d9d9aa                   24             16
+cluster  b971eac                   26             17
+cluster  8d9d9aa                   28             17
+=======  ========================  =============  ==================
+
+The old survivors on contexts 4 and 5 (issued stuck at 1, the allocation term of the ready test, a record bit of context 5, a ready count bit) now hang or fail the hazards run, and the table-code bits of the contexts are gone from the draw. The engine's check still reports::
+
+  OPEN  mutants  1 of 2 items passed
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The top passes (93.3%, 28 of 30, and 85%, 17 of 20). Its survivors are the abandon flag, the invalid cache entry in the E3 lookup, the table command with operations outstanding and the request value register, for the reasons above, and the request bit of the clk side's arrival test, a control survivor that was not analysed further.
+
+Engine survivors
+----------------
+
+None of the ten engine survivors changes an output beyond what the interface allows, so no bench run can catch them.
+
+=====  ====================================================  =====================================================
+Draw   Mutant                                                Why no output changes
+=====  ====================================================  =====================================================
+1      port level of a miss placed in the third-oldest       Only the choice of the replaced entry changes. No
+       cache entry whenever it is free this cycle            other level takes that entry in the same cycle, so the
+                                                             ranks stay a permutation, and an update needs its
+                                                             entry only among the nine newest
+12     a configuration write copies the table word into      Only the addressed lane's bank is written, and the
+       the write data of all three lanes                     next operation reloads the other lanes first, because
+                                                             a table operation runs alone
+13     context 0's bit of the dependency list cleared one    A context depends only on the operation two cycles
+       cycle late                                            older, which issues in the next cycle. Context 0 cannot
+                                                             issue again while the bit lingers
+30     one bit of the dependency list forced on after        The extra bit counts only if context 3 issues in the
+       allocation                                            waiting context's E2, which needs operations an odd
+                                                             number of cycles apart
+104    context 3's dependency list reloaded every cycle      The reload can match only context 3 itself in its own
+                                                             issue cycle, after which its count is unused, or a
+                                                             context issuing in its E2 (odd spacing again)
+100    the allocation pointer cleared in every cycle         Allocation falls back to the lowest free context.
+       without an allocation                                 Contexts are identical, so only which one serves
+                                                             changes
+107    the table word reloaded from req_wdata while          The spine loads req_wdata only with a table write and
+       req_op holds a write                                  holds req_op until the next operation, so the reload
+                                                             writes the same word
+28     bit 5 of the refill sum forced in the difference      Only bits 31:12 of the difference are used, and the
+       with burst                                            burst term has 12 zero bits, so bit 5 never reaches
+                                                             them
+21     cache entry 2 valid again in the first cycle after    The entries match the banks except for an operation in
+       a clk reset                                           E6 or E7 when the reset acts. The kept entry holds its
+                                                             charge at one level, and the interface allows a dropped
+                                                             candidate to have charged any of its levels
+105    cache entry 0 not invalidated by a clk reset          As draw 21
+=====  ====================================================  =====================================================
+
+Each survivor was probed on the simulator with the engine's response link of all four engines recorded (valid, code, reorder entry, grant, short bits and the word of every table read) and compared with the unmutated design. Over the twelve bench runs every stream matched for all ten. A second probe ran 100 clk resets of two to four cycles in traffic whose engine 0 nodes were mostly queues, groups and ports 1 to 4, which the restamp pass reaches before it replaces a kept entry, and read every such node back after each reset. The streams of draws 1, 12, 13, 28, 30, 100, 104 and 107 matched again. Draws 21 and 105 left 15 and 12 nodes different, and each of them was a node of a candidate that the reset had dropped. The probes are not part of the bench.
+
+The engine's mutant item therefore stays open at 24 of 30, against 26 needed. Three attempts have missed it, each for a reason that the next did not remove: the read-back run and the model's counterexample runs (22 of 30, run E6), the round-robin allocation that put every context to work (24 of 30), and the survey above, which found no output that any of the survivors changes under the spine's rules. What limits the figure is logic whose effect those rules hide: the ready count and the dependency list that the architecture asks for, which never delay an issue when operations are an even number of cycles apart, the spare cache entries, and the writes of lanes that are not written back. The architecture fixes that logic, so it stays, and the miss is listed in signoff/pending with its figure.
