@@ -1,7 +1,7 @@
 Carson-TM design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3.
 
 Findings
 --------
@@ -110,6 +110,51 @@ Findings
      - minor
      - A candidate takes the tick of its acceptance cycle. A refresh or table operation takes the tick of the oldest candidate waiting for its engine, else the current tick. An elapsed time of 2^15 or more counts as 0.
      - Every bench run checks results against the model with ticks from acceptance.
+   * - F1
+     - Operations reach an engine at least two cycles apart, a context is freed as it leaves E7, and allocation took the lowest free context, so at THREADS 6 contexts 4 and 5 never held an operation. Table operations wait for an empty engine, so they always ran in context 0, and the table field of contexts 1 to 5 was never read.
+     - serious
+     - Allocation takes the first free context after the one allocated last, so the contexts serve in turn. The lane of a table operation is kept once for the engine, because table operations run alone, and each context keeps only bit 0 of the table field. THREADS, rate, latency, hazard rules and outline are unchanged.
+     - Engine pipeline model (cover properties that every context and the last context's table operation are reached; variants with the old rule must fail); bench run hazards, which now catches the mutants on contexts 4 and 5; review rows A1 to A3.
+   * - F2
+     - The engine's mutant check caught 22 of 30 against 26 needed (run E6).
+     - serious
+     - F1 raised it to 24 of 30. Each of the ten survivors was probed against the response link of all four engines and changes no output under the spine's operation rules, so no bench run can catch it. The miss is listed with its figure and cause.
+     - Mutant check of every engine sign-off run (runs E8 and E9); the survivor table in the mutant record.
+   * - F3
+     - Two pending rows named no miss: the size check passes against the locked cell counts.
+     - minor
+     - Rows removed. The plan's section Cell counts gives each level's estimate, synthesized count and size-check ceiling.
+     - Size check of every sign-off run (runs E9 and C7).
+   * - F4
+     - The make variable THREADS (threads of the tools) shared its name with the RTL parameter THREADS (contexts per engine).
+     - minor
+     - The make variable is CORES.
+     - Continuous integration, which runs the test target with CORES set.
+   * - F5
+     - The plan gave power only as an estimate (95 mW), while the sign-off measured 117.4 mW (run C5).
+     - minor
+     - The plan gives the measured split beside the estimate and marks the SRAMs' 2.5 mW each as an estimate. The drop checks rest on the sign-off's measured power, averaged over the workload run with the 2.5 mW added to every SRAM, which is above the requirement's basis of 2.5 mW per SRAM and full-load standard cells. The idle share rests on the measured standard-cell power in the load window.
+     - Power and drop checks of every sign-off run; ``make power`` and ``make ir-sum``.
+   * - F6
+     - The README opened with two layout pictures, where one small picture is asked for.
+     - minor
+     - The README shows the cluster, and the plan shows the engine.
+     - The README and the plan's section Floorplan.
+   * - A1
+     - After a group or port table operation, the E3 table field kept that operation's lane for every later candidate and refresh, so a candidate's response word followed the last table command.
+     - minor
+     - The lane appears in E3 only for a table operation.
+     - Every bench run; the pipeline model's check that the lane in E3 belongs to the operation that issues.
+   * - A2
+     - Bit 0 of the allocation pointer could never be set, and synthesis kept it as a constant flop.
+     - minor
+     - The pointer has no bit for context 0.
+     - Synthesis of runs E9 and later reports no constant register in the contexts.
+   * - A3
+     - The comment above the table lane register described a word that it does not hold and bits that the contexts keep.
+     - minor
+     - Comment corrected.
+     - Not applicable.
 
 Checked and found sound
 -----------------------
