@@ -12,7 +12,7 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
-  own-checks signoff handoff handoff-fails check-floorplan-abstract-fails clean
+  own-checks signoff release handoff handoff-fails check-floorplan-abstract-fails clean
 
 all: place
 
@@ -134,31 +134,63 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
+# The sign-off command's release bars on the levels that make signoff built:
+# nothing may be open. Each level keeps its own report folder.
+release:
+	failed=""; \
+	$(SIGNOFF) run signoff/engine.toml --release --out build/signoff/engine.release -j $(CORES) || failed="$$failed engine"; \
+	$(SIGNOFF) run signoff/cluster.toml --release --out build/signoff/cluster.release -j $(CORES) || failed="$$failed cluster"; \
+	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
+	echo "release: both levels passed the release bars"
+
 # Hand-off views of both levels, built by the same stages as in sign-off and
-# collected under build/handoff. After make signoff it only collects.
+# collected under build/handoff. After make signoff it only writes the
+# constraints and collects.
 HANDOFF = build/handoff
 HANDOFF_CHECK = python3 scripts/check_handoff.py
+
+# The hand-off constraints are copies of each mode's in which every reference
+# pin that the sign-off helper picks is written in, as resolved on the routed
+# level at SS, because an integrator has no helper. The level's files are
+# read from its flow settings when the recipe runs, after the views exist.
+HANDOFF_SDC = $(OPENROAD) -no_init -no_splash -threads $(CORES) -exit scripts/handoff_sdc.tcl
+handoff_setting = $$(sed -n 's/^CONFIG_$(2) := //p' build/$(1)/config.mk)
+handoff_sdc = mkdir -p build/$(1)/standalone; \
+	for mode in func shift; do \
+	  echo "handoff: $(1) $$mode constraints, log in build/$(1)/standalone/$$mode.log"; \
+	  HANDOFF_LEFS="$(call handoff_setting,$(1),TECH_LEF) $(call handoff_setting,$(1),SC_LEF) $(call handoff_setting,$(1),ADDITIONAL_LEFS)" \
+	  HANDOFF_LIBS="$(call handoff_setting,$(1),SLOW_LIB_FILES)" \
+	  HANDOFF_DEF=build/$(1)/final.def HANDOFF_SPEF=build/$(1)/tm_$(1)_slow.spef \
+	  HANDOFF_SDC=constraints/$(1)_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(1)_$$mode.sdc \
+	    $(HANDOFF_SDC) 2>&1 | tee build/$(1)/standalone/$$mode.log | grep -E '^(handoff_sdc|Error)' || exit 1; \
+	done
 
 handoff:
 	$(LEVEL_MAKE) LEVEL=engine final views
 	$(LEVEL_MAKE) LEVEL=cluster final views
+	@$(call handoff_sdc,engine)
+	@$(call handoff_sdc,cluster)
 	$(HANDOFF_CHECK) $(HANDOFF) --collect-from build
 
 # Show the hand-off check failing on a linked copy of the set with one
-# parasitics file missing and one timing view empty
+# parasitics file missing, one timing view empty and one mode's constraints
+# taken from constraints/, where the helper still resolves the reference pin
 HANDOFF_FAULT = build/lead/handoff
 
 handoff-fails: handoff
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
 	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_FAULT)/
-	rm $(HANDOFF_FAULT)/cluster/tm_cluster_typical.spef $(HANDOFF_FAULT)/engine/tm_engine_fast.lib
+	rm $(HANDOFF_FAULT)/cluster/tm_cluster_typical.spef $(HANDOFF_FAULT)/engine/tm_engine_fast.lib \
+	  $(HANDOFF_FAULT)/engine/tm_engine_func.sdc
 	touch $(HANDOFF_FAULT)/engine/tm_engine_fast.lib
+	cp constraints/engine_func.sdc $(HANDOFF_FAULT)/engine/tm_engine_func.sdc
 	if $(HANDOFF_CHECK) $(HANDOFF_FAULT) | tee $(HANDOFF_FAULT).log; then \
 	  echo "handoff-fails: FAIL the check passed an incomplete set"; exit 1; fi
 	grep -q '^check_handoff: FAIL missing cluster/tm_cluster_typical.spef' $(HANDOFF_FAULT).log
 	grep -q '^check_handoff: FAIL empty engine/tm_engine_fast.lib' $(HANDOFF_FAULT).log
-	@echo "handoff-fails: the check failed on the missing parasitics and the empty timing view, as it must"
+	grep -q '^check_handoff: FAIL engine/tm_engine_func.sdc needs the sign-off helper' $(HANDOFF_FAULT).log
+	@echo "handoff-fails: the check failed on the missing parasitics, the empty timing view and the unresolved constraints, as it must"
 
 clean:
 	rm -rf build/engine build/cluster build/signoff build/lead build/handoff

@@ -24,6 +24,8 @@ def expected(level):
 def source_of(build, level, file):
     if file.endswith(".gds"):
         return build / level / "final.gds"
+    if file.endswith(".sdc"):
+        return build / level / "standalone" / file
     return build / level / file
 
 
@@ -34,6 +36,13 @@ def head(path, size=4096):
 
 def text_of(path):
     return path.read_text(encoding="latin-1")
+
+
+def helper_line(path):
+    for number, line in enumerate(text_of(path).splitlines(), 1):
+        if re.search(r"/opt/signoff|\b(at_mean_arrival|mean_clock_arrival)\b", line):
+            return f"{number}: {line.strip()}"
+    return ""
 
 
 def content_problem(path, level):
@@ -47,6 +56,8 @@ def content_problem(path, level):
         return f"is not parasitics of {name}"
     if file.endswith(".sdc") and "create_clock" not in text_of(path):
         return "creates no clock"
+    if file.endswith(".sdc") and (line := helper_line(path)):
+        return f"needs the sign-off helper at line {line}"
     if file.endswith(".lib"):
         text = text_of(path)
         corner = file[len(name) + 1:-4]
