@@ -211,7 +211,7 @@ Place  North pair, from north      South pair, from north
 Engine budgets
 ~~~~~~~~~~~~~~
 
-Every engine port is registered inside the engine, and the plan, section Budgets, derives its share of the cycle. The engine is closed against these delays on every port (req_*, now_tick and rst_n in, resp_* out, and the scan chains), counted from the mean clock arrival at its registers, with a BUFx2 driver and a load of 5 fF.
+Every engine input ends at a register or at the enable of a clock gate (req_valid and req_op also enable the engine's root gate and its table-word gate), and every output leaves a register. The plan, section Budgets, derives each side's share of the cycle. The engine is closed against these delays on every port (req_*, now_tick and rst_n in, resp_* out, and the scan chains), counted from the mean clock arrival at its registers, with a BUFx2 driver and a load of 5 fF.
 
 =====================  ==========  =========
 Delay                  Mode func   Mode shift

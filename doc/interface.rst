@@ -206,7 +206,7 @@ Chains 3:0 run through NW, 7:4 through NE, 11:8 through SW and 15:12 through SE.
 Engine operation link
 ---------------------
 
-The engine is a hardened block with these ports. All of them are registered inside the engine.
+The engine is a hardened block with these ports. Every input ends at a register or at the enable of a clock gate inside the engine, and every output leaves a register.
 
 ==================  =========  ==========================================================
 Port                Direction  Use
