@@ -87,6 +87,11 @@ export REPAIR_DONT_USE_CELLS = $(filter-out *xp*_ASAP7*,$(LEVEL_DONT_USE_CELLS))
   NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2*xp*_ASAP7* \
   XOR2*xp*_ASAP7* HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 8
+
+# Slew and capacitance once more after the timing repair at global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_limits.tcl
+export LIMITS_SLEW_MARGIN = 10
+export LIMITS_CAP_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_post_cts.tcl
 
