@@ -211,3 +211,47 @@ for {set start 0} {$start < [llength $leaves]} {incr start $trunk_size} {
   incr trunks
 }
 puts "scan_stitch: scan_en drives [llength $pins] pins through $trunks trunk and [llength $leaves] leaf buffers"
+
+# Give test_mode a tree for the clock gates. The port is held constant in
+# both modes, so the timing repair leaves its net alone, and one buffer on
+# the SE pins of all 193 gates reached 323 ps against the 320 ps slew limit
+# at SS after extraction.
+set test_net [port_net $block test_mode]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] eq "NULL"} { continue }
+  $pin disconnect
+  lappend gates [list $pin {*}[centre $inst]]
+}
+
+# Remove buffers on test_mode that drive nothing now
+foreach iterm [$test_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+}
+
+# Group the gates north to south, twelve to a leaf buffer
+set gates [lsort -integer -index 2 $gates]
+set test_root [odb::dbNet_create $block test_mode_root]
+add_buffer $block $trunk_buffer test_mode_buffer_root $test_net $test_root [port_location $block test_mode]
+set test_leaves 0
+for {set start 0} {$start < [llength $gates]} {incr start 12} {
+  set group [lrange $gates $start [expr {$start + 11}]]
+  set net [odb::dbNet_create $block test_mode_leaf_$test_leaves]
+  foreach entry $group {
+    [lindex $entry 0] connect $net
+  }
+  add_buffer $block $leaf_buffer test_mode_buffer_leaf_$test_leaves $test_root $net [mean_location $group]
+  incr test_leaves
+}
+puts "scan_stitch: test_mode drives [llength $gates] clock gates through $test_leaves leaf buffers"
