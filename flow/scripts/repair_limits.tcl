@@ -2,9 +2,8 @@
 
 # The stock global-route step repairs slew and capacitance before it repairs
 # setup and hold, so buffers added by the timing repair are never checked
-# against the limits. One such rebuffer drove the test_mode enables of 193
-# clock gates at 323 ps after extraction, against 320. Repair the limits
-# again, with a margin for the extracted wires.
+# against the limits. Repair the limits again, with a margin for the
+# extracted wires.
 global_route -start_incremental
 repair_design -slew_margin $::env(LIMITS_SLEW_MARGIN) -cap_margin $::env(LIMITS_CAP_MARGIN) -verbose
 detailed_placement

@@ -213,9 +213,9 @@ for {set start 0} {$start < [llength $leaves]} {incr start $trunk_size} {
 puts "scan_stitch: scan_en drives [llength $pins] pins through $trunks trunk and [llength $leaves] leaf buffers"
 
 # Give test_mode a tree for the clock gates. The port is held constant in
-# both modes, so the timing repair leaves its net alone, and one buffer on
-# the SE pins of all 193 gates reached 323 ps against the 320 ps slew limit
-# at SS after extraction.
+# both modes, so the timing repair leaves its net alone, and one rebuffer
+# that drove the SE pins of 24 gates across the engine reached 323 ps
+# against the 320 ps slew limit at SS after extraction.
 set test_net [port_net $block test_mode]
 set gates {}
 foreach inst [$block getInsts] {
