@@ -104,7 +104,7 @@ reason = "the answer is written with the sequence bit and held until the next re
 # (make -f tools/flow.mk LEVEL=cluster power-sources): the M9 strap segments
 # under each 16 um bump pad, bumps on a 50 um pitch per rail.
 [power]
-macro_mw.tm_engine = 29.05
+macro_mw.tm_engine = 29.07
 sources.VDD = [
   ["M9", 29.880, 18.200],
   ["M9", 29.880, 22.200],
