@@ -48,6 +48,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/cluster_pdn.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/cluster_scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/cluster_port_nets.tcl
+export PORT_BUFFER = BUFx3_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAIN_CLOCKS = 16:clk 17:clk 18:clk 19:pclk
 export SCAN_SYNC_FIRST = *.stage1$$*
