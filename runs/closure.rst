@@ -1,0 +1,57 @@
+Closure after the allocation change
+===================================
+
+The engine's contexts are now allocated in turn (commits 8d9d9aa and 8833c94), so both levels were rebuilt from synthesis and signed off again. Four engine runs and two top runs followed, each on a worktree of the commit named and an empty build folder.
+
+Outline
+-------
+
+Run E8 took commit 0d0c4a7 through ``make signoff``. The new contexts added 213 cells (20,421 synthesized), and the floorplan script, which sized the core from the synthesized area, grew the die to 16,899 µm² against the goal of 16,891 µm² that the outline frozen with the RTL sets::
+
+  FAIL  goals   fail die_area_um2: 16899 (at most 16891)
+  FAIL  record  fail wire_length_um: 2.2416e+05, recorded as 2.1923e+05
+
+The engine's flow now holds the core at the frozen 113.076 × 146.880 µm (commit e73b74d), so a larger netlist raises the utilization (54.1% of the core at the start) and leaves the die at 16,891 µm². The top of run C6 passed every check it reached; its DRC run was stopped once the engine had to be rebuilt.
+
+Slew on the test_mode net
+-------------------------
+
+Run E9 (commit ffb8f90) met the outline and failed one electrical item::
+
+  FAIL  electrical  fail slew/func/SS: 10 pins over; worst u_contexts.g_context[3].u_word_gate.u_icg/SE 0.3229 ns (at most 0.32)
+
+The ten pins hang on one net, a buffer that the setup repair inserted on test_mode to drive the SE pins of 24 clock gates spread across the engine. test_mode is held by case analysis in both modes, so the flow's timing never computes a slew on it and no repair looks at the net. A second repair of slew and capacitance after the timing repair at global route (commit 461a033, run E10) resized five other cells and left this net unchanged, with the same 0.3229 ns, which showed the cause. The engine's scan stitching now builds a tree for test_mode as the top's does, one BUFx8 at the pin and a BUFx4 beside each group of twelve clock gates (commit f991e66). The second limits repair stays, because the stock step never checks the buffers that its timing repair adds.
+
+Signed-off runs
+---------------
+
+==================================  ==============  ==============  ==============
+Figure                              E9 (ffb8f90)    E11 (f991e66)   Limit
+==================================  ==============  ==============  ==============
+Die area (µm²)                      16,891          16,891          16,891
+Synthesized cells                   20,371          20,371          66,000
+Setup slack, func SS (ps)           +35.9           +50.8           0
+Hold slack, func FF (ps)            +13.4           +1.9            0
+Slew, test_mode enables (ns)        0.3229          passes          0.32
+Mutants caught, of 30               25              25              26
+Verdict                             FAIL            OPEN            PASS
+==================================  ==============  ==============  ==============
+
+Run E11 passes every check but mutants: 27 checks pass, IR drop is 0.25%, clock skew 24.9 ps and port skew 7.8 ps. Its hold margin at FF fell from 13.4 to 1.9 ps. The worst paths carry the write data of the GC bank from the response registers into the SRAM, whose Liberty asks 50 ps of hold. The flow repairs hold to 8 ps with global-route parasitics, and detailed routing took 6 ps of that on these paths. No margin was added after the run, because a larger hold margin means a new layout of both levels.
+
+Port buffers at the top
+-----------------------
+
+Run C7 (commit a077045) built the top on the engine of run E11 and failed two checks::
+
+  FAIL  electrical  fail port_buffers: 3 ports meet logic with no buffer or pad between: cand_data[10], cand_data[20], cand_data[26]
+  FAIL  slack       fail hold/func/FF: -0.001121 ns (at least 0), cand_data[26] to u_spine.u_input.candidate_hit[3]$_SDFF_PP0_/D
+
+The databases of each placement step showed the cause. The stock step inserts a buffer on every port and then runs timing-driven global placement, whose rebuffering kept its own buffers on most ports and took them off these three, which left the pin tied to the input register and to the decode logic. Run C5 had kept all of them. Holding the port nets before the repairs (commit 3488d67, run C8, sign-off slack and electrical only) kept the loss and turned the hold miss into 54 ps on cand_data[10], since no repair could then add delay there. The top now puts a buffer back on every signal input whose net reaches a cell other than a buffer or an engine pin (cand_data 10, 20 and 26 and cand_valid), and then holds the port nets, so that all later repairs act behind the buffer (commit 2e95fea). Run C9 passes slack and electrical with setup +178.3 ps and hold +2.2 ps.
+
+Flat timing on run E11 with the top of run C7 gave +1.1 ps of hold at SS and +3.2 ps at FF, on the cand_data input path above. The final flat figures are those of the clean-checkout run in the table of runs/README.rst.
+
+Mutants
+-------
+
+The engine's draw on run E11 catches 25 of 30, with one more proved equivalent by the sign-off command, against 26 needed. The five survivors are the cache replacement order, the lane compare of a configuration write, two bits of the dependency list and a cache entry kept valid across a clk reset, each argued in the mutant record. The item stays in signoff/pending.
