@@ -149,3 +149,91 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,087
      - cluster_signoff.rst
+   * - E8
+     - 0d0c4a7
+     - engine, contexts in turn
+     - full sign-off, FAIL (die area, record)
+     - +47.7 (sign-off, SS)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0
+     - 4,107
+     - closure.rst
+   * - C6
+     - 0d0c4a7
+     - cluster, on E8
+     - full sign-off, stopped in DRC
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not finished
+     - not recorded
+     - closure.rst
+   * - E9
+     - ffb8f90
+     - engine, core held at the frozen outline
+     - full sign-off, FAIL (electrical)
+     - +35.9 (sign-off, SS)
+     - 0
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,168
+     - closure.rst
+   * - E10
+     - 461a033
+     - engine, limits repair after timing repair
+     - sign-off stopped after electrical
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - closure.rst
+   * - E11
+     - f991e66
+     - engine, test_mode tree
+     - full sign-off, OPEN (mutants)
+     - +50.8 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,126
+     - closure.rst
+   * - C7
+     - a077045
+     - cluster, on E11
+     - sign-off stopped after slack, FAIL (electrical, hold)
+     - not recorded
+     - 0
+     - −1.1 (sign-off, FF)
+     - 0
+     - not run
+     - not recorded
+     - closure.rst
+   * - C8
+     - 3488d67
+     - cluster, port nets held
+     - slack and electrical only, FAIL
+     - +154.6 (sign-off, SS)
+     - 0
+     - −35.5 (sign-off, FF)
+     - 0
+     - not run
+     - not recorded
+     - closure.rst
+   * - C9
+     - 2e95fea
+     - cluster, port buffers restored
+     - full sign-off, OPEN (levels)
+     - +178.3 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 2,037
+     - closure.rst

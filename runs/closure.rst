@@ -47,7 +47,7 @@ Run C7 (commit a077045) built the top on the engine of run E11 and failed two ch
   FAIL  electrical  fail port_buffers: 3 ports meet logic with no buffer or pad between: cand_data[10], cand_data[20], cand_data[26]
   FAIL  slack       fail hold/func/FF: -0.001121 ns (at least 0), cand_data[26] to u_spine.u_input.candidate_hit[3]$_SDFF_PP0_/D
 
-The databases of each placement step showed the cause. The stock step inserts a buffer on every port and then runs timing-driven global placement, whose rebuffering kept its own buffers on most ports and took them off these three, which left the pin tied to the input register and to the decode logic. Run C5 had kept all of them. Holding the port nets before the repairs (commit 3488d67, run C8, sign-off slack and electrical only) kept the loss and turned the hold miss into 54 ps on cand_data[10], since no repair could then add delay there. The top now puts a buffer back on every signal input whose net reaches a cell other than a buffer or an engine pin (cand_data 10, 20 and 26 and cand_valid), and then holds the port nets, so that all later repairs act behind the buffer (commit 2e95fea). Run C9 passes slack and electrical with setup +178.3 ps and hold +2.2 ps.
+The databases of each placement step showed the cause. The stock step inserts a buffer on every port and then runs timing-driven global placement, whose rebuffering kept its own buffers on most ports and took them off these three, which left the pin tied to the input register and to the decode logic. Run C5 had kept all of them. Holding the port nets before the repairs (commit 3488d67, run C8, sign-off slack and electrical only) kept the loss and turned the hold miss into 54 ps at SS and 36 ps at FF on cand_data[10], since no repair could then add delay there. The top now puts a buffer back on every signal input whose net reaches a cell other than a buffer or an engine pin (cand_data 10, 20 and 26 and cand_valid), and then holds the port nets, so that all later repairs act behind the buffer (commit 2e95fea). Run C9 passes slack and electrical with setup +178.3 ps and hold +2.2 ps.
 
 Flat timing on run E11 with the top of run C7 gave +1.1 ps of hold at SS and +3.2 ps at FF, on the cand_data input path above. The final flat figures are those of the clean-checkout run in the table of runs/README.rst.
 
