@@ -118,13 +118,13 @@ Findings
    * - F2
      - The engine's mutant check caught 22 of 30 against 26 needed (run E6).
      - serious
-     - F1 raised it to 24 of 30. Each of the ten survivors was probed against the response link of all four engines and changes no output under the spine's operation rules, so no bench run can catch it. The miss is listed with its figure and cause.
-     - Mutant check of every engine sign-off run (runs E8 and E9); the survivor table in the mutant record.
+     - F1 raised it to 24 of 30, and the draw on the final RTL catches 25 with one more proved equivalent. Each survivor was probed against the response link of all four engines and changes no output under the spine's operation rules, so no bench run can catch it. The miss is listed with its figure and cause.
+     - Mutant check of every engine sign-off run (runs E8 to E12); the survivor table in the mutant record.
    * - F3
      - Two pending rows named no miss: the size check passes against the locked cell counts.
      - minor
      - Rows removed. The plan's section Cell counts gives each level's estimate, synthesized count and size-check ceiling.
-     - Size check of every sign-off run (runs E9 and C7).
+     - Size check of every sign-off run (runs E12 and C10).
    * - F4
      - The make variable THREADS (threads of the tools) shared its name with the RTL parameter THREADS (contexts per engine).
      - minor
@@ -149,7 +149,7 @@ Findings
      - Bit 0 of the allocation pointer could never be set, and synthesis kept it as a constant flop.
      - minor
      - The pointer has no bit for context 0.
-     - Synthesis of runs E9 and later reports no constant register in the contexts.
+     - Synthesis of runs E9 to E12 reports no constant register in the contexts.
    * - A3
      - The comment above the table lane register described a word that it does not hold and bits that the contexts keep.
      - minor

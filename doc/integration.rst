@@ -3,7 +3,7 @@ Carson-TM integration notes
 
 Carson-TM is one hard block, the cluster ``tm_cluster``, which holds four copies of the hardened engine ``tm_engine`` around its spine. It takes dequeue candidates from the buffer manager at the north end of the spine and returns results there, and it is configured through APB at the south end. These notes are for you if you place the cluster in the chip, bring it up and program it, or assemble the top from the engine. The ports and registers are specified in the interface specification, and the sizes and budgets are derived in the plan.
 
-Every figure below names the run that gave it. All of these runs predate the latest change to the engine's RTL, in which contexts are taken in turn, and that change has not been laid out yet.
+Every figure below names the run that gave it. Runs E12 and C10 are the engine and the top of one ``make signoff`` in a clean checkout, whose commit the README names.
 
 Cluster in the chip
 -------------------
@@ -22,7 +22,7 @@ pclk, presetn                                                                sou
 scan_en, test_mode, scan_in[19:0], scan_out[19:0]                            south  both
 ===========================================================================  =====  =====  =====================
 
-The budgets count from the mean clock arrival at the cluster's port registers, which is 490 ps after the clk pin at SS, 350 ps at TT and 270 ps at FF, and 172 ps, 122 ps and 94 ps after the pclk pin (run C5). The scan ports' budgets are given under Scan and test modes.
+The budgets count from the mean clock arrival at the cluster's port registers, which is 529 ps after the clk pin at SS, 379 ps at TT and 293 ps at FF, and 187 ps, 132 ps and 102 ps after the pclk pin (run C10). The scan ports' budgets are given under Scan and test modes.
 
 Clocks
 ------
@@ -94,19 +94,19 @@ The rate field holds bytes per tick in units of 1/4096 byte. With clk at 850 MHz
 Bumps and IR drop
 -----------------
 
-The cluster's grid expects supply from the bumps of the chip above it, on a 50 µm pitch for each rail with VSS offset from VDD by half a pitch in both directions, and the array centred on the die. The top's drop check models each bump as points along the M9 straps of its rail under a 16 µm pad. On the present die that gives 30 VDD bumps with 240 points and 35 VSS bumps with 217 points (run C5). If your bump map differs, the top's drop must be checked again with it.
+The cluster's grid expects supply from the bumps of the chip above it, on a 50 µm pitch for each rail with VSS offset from VDD by half a pitch in both directions, and the array centred on the die. The top's drop check models each bump as points along the M9 straps of its rail under a 16 µm pad. On the present die that gives 30 VDD bumps with 240 points and 35 VSS bumps with 217 points (run C10).If your bump map differs, the top's drop must be checked again with it.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. Each engine is fed over its M6 straps, which the top reaches with M7 straps.
 
 ==========================  =====  ================  ================  ======================
 Level                       Limit  VDD               VSS               Run
 ==========================  =====  ================  ================  ======================
-Engine, from its M6 pins    0.5%   0.247%            0.239%            E7
-Top, from the bumps         2.5%   1.765% (11.1 mV)  1.086% (6.84 mV)  C5
-Both levels summed          3%     2.012%            1.325%            E7 and C5, make ir-sum
+Engine, from its M6 pins    0.5%   0.247%            0.239%            E12
+Top, from the bumps         2.5%   1.766% (11.1 mV)  1.087% (6.85 mV)  C10
+Both levels summed          3%     2.013%            1.326%            E12 and C10, make ir-sum
 ==========================  =====  ================  ================  ======================
 
-The drops rest on the sign-off power of 117.4 mW at SS (run C5), with each engine at 29.05 mW (run E7). That power includes the estimate of 2.5 mW for every SRAM and is averaged over the whole workload run of the testbench, not taken at full load (see the plan, section Power and IR drop).
+The drops rest on the sign-off power of 117.5 mW at SS (run C10), with each engine at 29.07 mW (run E12). That power includes the estimate of 2.5 mW for every SRAM and is averaged over the whole workload run of the testbench, not taken at full load (see the plan, section Power and IR drop).
 
 Idle power
 ----------
@@ -127,15 +127,15 @@ Before its window the idle bench releases both resets, sets TICK_SHIFT to 10, wa
 =========================  =========  ======
 Power at SS (mW)           Full load  Idle
 =========================  =========  ======
-Sequential                 6.713      0.276
-Combinational              7.594      0.641
-Clock                      4.356      0.353
-Standard cells             18.663     1.269
-Of which leakage           0.649      0.756
+Sequential                 6.763      0.276
+Combinational              7.588      0.613
+Clock                      4.610      0.361
+Standard cells             18.961     1.250
+Of which leakage           0.625      0.732
 SRAMs, left out            78.50      4.12
 =========================  =========  ======
 
-Idle standard-cell power is 6.80% of full load, against the limit of 15% (run C4, with the engine layout of run E5, which runs E6 and E7 left unchanged). When the cluster is idle the root gates stop the spine and engine trees, so leakage is most of what remains. The idle window holds no refresh pass, which at TICK_SHIFT 10 runs for about 1,030 cycles every 2^14 ticks. The check has not been run on the layout of run C5.
+Idle standard-cell power is 6.59% of full load, against the limit of 15% (run C10, on the engine of run E12). When the cluster is idle the root gates stop the spine and engine trees, so leakage is most of what remains. The idle window holds no refresh pass, which at TICK_SHIFT 10 runs for about 1,030 cycles every 2^14 ticks.
 
 Scan and test modes
 -------------------
@@ -153,8 +153,7 @@ test_mode holds every clock gate open. In mode func the scan ports of chains 0 t
 =========  ============================  ====================  =====
 Chains     Through                       Flops per chain       Clock
 =========  ============================  ====================  =====
-3:0        u_engine_nw                   1,415, 1,415, 1,415,  clk
-                                         1,416
+3:0        u_engine_nw                   1,414 each            clk
 7:4        u_engine_ne                   the same              clk
 11:8       u_engine_sw                   the same              clk
 15:12      u_engine_se                   the same              clk
@@ -162,7 +161,7 @@ Chains     Through                       Flops per chain       Clock
 19         spine, pclk flops             144                   pclk
 =========  ============================  ====================  =====
 
-The chains hold all 26,198 flops. These lengths are those stitched in run C5, and the shift simulation through every chain (``make scan``) passed on run C4, whose chains have the same lengths.
+The chains hold all 26,178 flops (run C10), and the shift simulation through every chain (``make scan``) passed on the same build.
 
 Engine partition
 ----------------
@@ -224,17 +223,17 @@ Output, minimum        −60 ps      −60 ps
 
 At 1176 ps the maximum is 650 ps for the spine side of the boundary and 50 ps for the skew between the spine's clock tree and the engine's, which leaves 441 ps inside the engine. Your spine registers must therefore launch and capture within 650 ps of the engine's pins, and your tree must keep the two levels within 50 ps.
 
-The sign-off measured the spread of clock arrival over the engine's 212 port registers (port skew) in mode func:
+The sign-off measured the spread of clock arrival over the engine's 214 port registers (port skew) in mode func:
 
 ======  ==========  =========
 Corner  Port skew   Limit
 ======  ==========  =========
-SS      12.6 ps     58.8 ps
-TT      9.7 ps      58.8 ps
-FF      8.9 ps      58.8 ps
+SS      7.8 ps      58.8 ps
+TT      5.7 ps      58.8 ps
+FF      5.6 ps      58.8 ps
 ======  ==========  =========
 
-These are from run E7, and the worst register is the one that takes rst_n.
+These are from run E12. The worst register is a response data register at SS and TT, and a request register at FF.
 
 Timing views and insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,30 +244,67 @@ The engine has timing views at SS (0.63 V, 100 C), TT and FF. Each view is writt
 Corner  Insertion delay, clk pin to the mean arrival at
         the engine's port registers
 ======  ==================================================
-SS      309 ps
-TT      215 ps
+SS      304 ps
+TT      213 ps
 FF      162 ps
 ======  ==================================================
 
-These are from run E7. Your tree must reach each engine's clk pin earlier than the spine's registers by these delays, at both corners. In run C5 the top's tree brought every engine's registers within 4.4 ps of the spine's mean at SS and 5.7 ps at FF.
+These are from run E12. Your tree must reach each engine's clk pin earlier than the spine's registers by these delays, at both corners. In run C10 the top's tree brought the mean of every engine's registers within 14.8 ps of the spine's mean at SS and 17.0 ps at FF.
 
 Timing across the engine boundary
 ---------------------------------
 
-The build fills this section from the flat timing of the last routed run.
+The table gives the worst flat slack, in ps, of the paths that cross the engine boundary. The spine rows cover the paths from a spine register into an engine pin and from an engine pin to a spine register. The scan rows cover the chains that enter and leave the engines at the top's ports. Both levels are timed flat with their extracted parasitics and 5% OCV, with the mode's constraints of the top.
+
+=================================  ========  ========  ========  ========
+Path                               func SS   func FF   shift SS  shift FF
+=================================  ========  ========  ========  ========
+Spine to engine, setup             503.3     843.2     9327.3    9667.2
+Spine to engine, hold              181.9     75.4      181.9     75.4
+Engine to spine, setup             479.2     815.9     9303.2    9639.9
+Engine to spine, hold              165.3     75.3      165.3     75.3
+scan_in to engine, setup           219.1     438.2     5513.1    5732.2
+scan_in to engine, hold            162.0     75.9      162.0     75.9
+Engine to scan_out, setup          174.0     434.2     5468.0    5728.2
+Engine to scan_out, hold           257.4     123.4     257.4     123.4
+=================================  ========  ========  ========  ========
+
+The figures come from the flat timing of run C10 on the engine of run E12. Each spine row covers 524 engine endpoints (into the engines) or 316 spine endpoints (out of them). The worst setup path into the engines runs from a south station's request register (req_rob) to the engine's E0 register, and the worst hold path into them carries table write data from a south station to the engine's table word register. The worst path out of them, for setup and for hold, carries resp_rdata to a spine register.
+
+The spine side uses far less than its 650 ps share of the cycle: the boundary keeps at least 479.2 ps of setup slack at SS in mode func, and at least 75.3 ps of hold slack at FF. ``make flat-timing`` prints these paths in each of its logs and gathers them in build/flat_checks/flat/boundary.txt, and it fails if the timer finds no path between the spine's registers and the engine pins.
 
 Hand-off files
 --------------
 
-The build fills this section from the views of the last routed run.
+``make handoff`` builds the views of both levels and collects them under build/handoff, one folder for each level. It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
+
+In the table, ``<level>`` is ``engine`` or ``cluster``. Every file lands in build/handoff/<level>/.
+
+===========================  ==========================================================  ====================================
+File                         Built by                                                    Copied from
+===========================  ==========================================================  ====================================
+tm_<level>.gds               ``make -f tools/flow.mk LEVEL=<level> final``               build/<level>/final.gds
+tm_<level>.lef               ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>.lef
+tm_<level>_slow.lib          ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_slow.lib
+tm_<level>_typical.lib       ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_typical.lib
+tm_<level>_fast.lib          ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_fast.lib
+tm_<level>.v                 ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>.v
+tm_<level>_slow.spef         ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_slow.spef
+tm_<level>_typical.spef      ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_typical.spef
+tm_<level>_fast.spef         ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_fast.spef
+tm_<level>_func.sdc          ``make handoff``                                              build/<level>/standalone/tm_<level>_func.sdc
+tm_<level>_shift.sdc         ``make handoff``                                              build/<level>/standalone/tm_<level>_shift.sdc
+===========================  ==========================================================  ====================================
+
+Each mode's constraints are written for you as standalone copies of the project's: the reference pin of every budget, which the sign-off tool picks near the mean clock arrival, is written in as it was resolved on the routed level at SS. Set the Tcl variable ``clock_tree_built`` to 1 before you read them, or the clocks stay ideal. The last build of the hand-off set is named in the README.
+
+The top's GDS contains the engine's layout in each of the four instances. The kit's SRAM model has no layout, so the SRAM cells are empty in both GDS files. ``make handoff-fails`` shows the check failing on a copy of the set with one parasitics file removed, one timing view emptied and one mode's constraints still needing the sign-off helper.
 
 Not run or not checked
 ----------------------
 
-- The latest change to the engine's RTL (contexts taken in turn, one table lane for the engine) has been simulated on RTL only. No synthesis, layout, sign-off or own check has been run on it.
-- The engine's sign-off is open on mutants, with 21 of 30 caught against 26 needed (run E7), so the top's sign-off is open on that level too (run C5).
-- ``make signoff`` has not been run end to end from a clean checkout. Its steps were run one by one.
-- DRC ran on a sample of windows, as the sign-off does on dies of this size: 162 of the top's 806 windows (run C5) and 36 of the engine's 180 (run E7). Markers in rules that stock blocks break too are not judged (106,443 at the top, 15,914 in the engine).
+- The engine's sign-off is open on mutants, with 25 of 30 caught against 26 needed (run E12), so the top's sign-off is open on that level too (run C10).
+- DRC ran on a sample of windows, as the sign-off does on dies of this size: 162 of the top's 806 windows (run C10) and 36 of the engine's 180 (run E12). Markers in rules that stock blocks break too are not judged (107,054 at the top, 16,596 in the engine).
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted. At the top the engine was traced to its pins and not checked inside.
 - The kit's SRAM has no layout. It is an empty cell in the GDS and a black box, taken as its LEF pins, to DRC and LVS.
 - The SRAM's timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the drops that rest on it, is an estimate.
@@ -277,8 +313,9 @@ Not run or not checked
 - The kit has no antenna rules, so antennas were not checked.
 - One set of RC rules serves the slow and the fast corner, so wire capacitance is the same at both.
 - No crosstalk or noise analysis was run, and the router's crosstalk repair is off at the top.
-- Equivalence was proved with scan_en at 0, and the scan outputs were not compared. In the engine, 181 of 17,663 compare points between netlist and RTL rest on 20,000 random cycles instead of a proof (run E7).
+- Equivalence was proved with scan_en at 0, and the scan outputs were not compared. In the engine, 180 of 17,648 compare points between netlist and RTL rest on 20,000 random cycles instead of a proof (run E12).
 - The crossing check searched mode func only and checks structure. Gray coding, pulse widths and data stability are left to the testbench.
 - Capture, with test_mode at 1 and scan_en at 0, is neither timed as a mode of its own nor simulated. No test patterns or fault coverage have been produced, and the shift simulation has no delays.
-- The idle-power check and the shift simulation were last run on the layout of run C4, not on that of run C5.
 - The idle window holds no refresh pass, and the SRAMs are left out of the idle share.
+- The hand-off constraints resolve each budget's reference pin at SS only. Sign-off picks the pin in each corner's own session, so at FF it may pick another register.
+- The hold margin at FF is thin: 1.9 ps inside the engine on the write data of the GC bank (run E12), and 2.6 ps on the same paths flat (run C10). It was not widened after the runs.

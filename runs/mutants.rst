@@ -89,4 +89,14 @@ Draw   Mutant                                                Why no output chang
 
 Each survivor was probed on the simulator with the engine's response link of all four engines recorded (valid, code, reorder entry, grant, short bits and the word of every table read) and compared with the unmutated design. Over the twelve bench runs every stream matched for all ten. A second probe ran 100 clk resets of two to four cycles in traffic whose engine 0 nodes were mostly queues, groups and ports 1 to 4, which the restamp pass reaches before it replaces a kept entry, and read every such node back after each reset. The streams of draws 1, 12, 13, 28, 30, 100, 104 and 107 matched again. Draws 21 and 105 left 15 and 12 nodes different, and each of them was a node of a candidate that the reset had dropped. The probes are not part of the bench.
 
-The engine's mutant item therefore stays open at 24 of 30, against 26 needed. Three attempts have missed it, each for a reason that the next did not remove: the read-back run and the model's counterexample runs (22 of 30, run E6), the round-robin allocation that put every context to work (24 of 30), and the survey above, which found no output that any of the survivors changes under the spine's rules. What limits the figure is logic whose effect those rules hide: the ready count and the dependency list that the architecture asks for, which never delay an issue when operations are an even number of cycles apart, the spare cache entries, and the writes of lanes that are not written back. The architecture fixes that logic, so it stays, and the miss is listed in signoff/pending with its figure.
+The engine's mutant item therefore stayed open at 24 of 30, against 26 needed. Three attempts have missed it, each for a reason that the next did not remove: the read-back run and the model's counterexample runs (22 of 30, run E6), the round-robin allocation that put every context to work (24 of 30), and the survey above, which found no output that any of the survivors changes under the spine's rules. What limits the figure is logic whose effect those rules hide: the ready count and the dependency list that the architecture asks for, which never delay an issue when operations are an even number of cycles apart, the spare cache entries, and the writes of lanes that are not written back. The architecture fixes that logic, so it stays, and the miss is listed in signoff/pending with its figure.
+
+Final draw
+----------
+
+The review of the allocation change took the lane out of the E3 table field for other operations and the constant bit out of the allocation pointer (commit 8833c94), which changed the draw. On runs E11 and E12 the engine's check reports::
+
+  OPEN  mutants  1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The survivors are of the kinds in the table above: draw 1 (cache replacement order), 13 (lane compare of a configuration write), 14 and 31 (dependency list) and 22 (a cache entry valid in the first cycle after a clk reset), and in control logic 103 (dependency list), 104 (cache entry kept across a clk reset), 106 (table word reload) and 111 (allocation pointer cleared in idle cycles). The control quota passes at 16 of 20. The item stays in signoff/pending at 25 of 30.
