@@ -131,8 +131,14 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
 	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(CORES) || failed="$$failed cluster-signoff"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	for level in engine cluster; do \
+	  verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	    build/signoff/$$level/report.json 2>/dev/null || echo missing); \
+	  echo "signoff: $$level verdict $$verdict"; \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$level-$$verdict"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: both levels SIGNOFF PASS and every own check passed"
 
 # The sign-off command's release bars on the levels that make signoff built:
 # nothing may be open. Each level keeps its own report folder.
