@@ -237,3 +237,25 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,037
      - closure.rst
+   * - E12
+     - 5f82d5f
+     - engine, clean checkout, make signoff
+     - full sign-off, OPEN (mutants); release FAIL (mutants)
+     - +50.8 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,126
+     - closure.rst
+   * - C10
+     - 5f82d5f
+     - cluster, clean checkout, make signoff
+     - full sign-off, OPEN (levels), own checks
+     - +178.3 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 2,037
+     - closure.rst

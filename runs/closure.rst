@@ -55,3 +55,34 @@ Mutants
 -------
 
 The engine's draw on run E11 catches 25 of 30, with one more proved equivalent by the sign-off command, against 26 needed. The five survivors are the cache replacement order, the lane compare of a configuration write, two bits of the dependency list and a cache entry kept valid across a clk reset, each argued in the mutant record. The item stays in signoff/pending.
+
+Clean-checkout run
+------------------
+
+Runs E12 and C10 are one ``make signoff`` in a fresh clone of commit 5f82d5f with an empty build folder, on eight threads. It took 73 minutes, and every sign-off figure equals that of runs E11 and C9, which were built from the same inputs. The verdict lines::
+
+  SIGNOFF OPEN engine (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN cluster (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at both levels (22 and 23 figures within 2% of runs/signoff.csv). The own checks that followed::
+
+  CHECK PASS                                   floorplan and pin order, engine and top
+  flat_timing: PASS func SS, func FF, shift SS, shift FF
+  check_skew: PASS SS spread 52.3 ps over 26066 sinks, limit 100.0 ps
+  check_skew: PASS FF spread 35.5 ps over 26066 sinks, limit 100.0 ps
+  check_vt_share: PASS flat SLVT 3.99% of 105927 cells, limit 25%
+  check_ir_sum: PASS every rail at most 3% summed over both levels
+  run_scan engine: PASS, 4 chains
+  run_scan cluster: PASS, 20 chains
+  power_share: Idle share 6.59% of the workload's standard-cell power, limit 15%
+  XCHECK PASS
+  check_handoff: PASS 22 files in build/handoff
+
+Each check's run that must fail failed. Flat timing gave setup +44.9 ps and hold +12.3 ps at SS, and hold +2.6 ps at FF on the GC bank's write data; the boundary paths keep at least 479.2 ps of setup slack at SS and 75.3 ps of hold slack at FF. The make target printed that every level had passed, although both verdicts were OPEN, because the sign-off command exits 0 on OPEN; it now reports each verdict and fails unless both are SIGNOFF PASS.
+
+The release bars (``make release``, run by hand on the same build with the two levels side by side) gave::
+
+  SIGNOFF FAIL engine (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL cluster (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the engine fails on its mutants and the top on its levels check, which waits for the engine.

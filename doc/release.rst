@@ -1,0 +1,56 @@
+Carson-TM release 1.0
+=====================
+
+Release 1.0 is the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of commit 5f82d5f (runs E12 and C10). The design is not signed off: the engine's mutant check is open, and the sign-off command's release bars give SIGNOFF FAIL (mutants) at the engine and SIGNOFF FAIL (levels) at the top.
+
+Hand-off
+--------
+
+``make handoff`` builds the set below for each level and collects it under build/handoff. The integration notes, section Hand-off files, list each file with the target that builds it.
+
+======================  ===================================================================
+View                    Files
+======================  ===================================================================
+Layout                  GDS of the cluster with the four engines merged, GDS of the engine
+Abstract                LEF of each level
+Timing                  Liberty at SS, TT and FF of each level
+Netlist                 routed Verilog of each level
+Parasitics              SPEF at SS, TT and FF of each level
+Constraints             standalone SDC for modes func and shift of each level
+======================  ===================================================================
+
+The engine budgets, the engine pin order with the reversed order of the south pair, the idle-power measurement and the bring-up order are in the integration notes.
+
+Figures against the targets
+---------------------------
+
+=============================================  =====================  ==========================================
+Target                                         Limit                  Release 1.0
+=============================================  =====================  ==========================================
+Main clock, engine (SS)                        1176 ps                setup +50.8 ps, hold +1.9 ps at FF
+Main clock, top (SS)                           1176 ps                setup +178.3 ps, hold +2.2 ps at FF
+Flat timing, both levels, both modes           ≥ 0                    setup +44.9 ps, hold +2.6 ps
+Skew over both levels                          100 ps                 52.3 ps at SS
+Idle standard-cell power                       15% of full load       6.59%
+SLVT share                                     25% of cells           3.99%
+Static IR drop, both levels summed             3% per rail            VDD 2.01%, VSS 1.33%
+Latency without contention                     18 cycles              16
+Throughput, ports rotating                     1,000 per 1,000        1,000
+Engine mutants caught                          26 of 30               25 of 30
+=============================================  =====================  ==========================================
+
+Known limits
+------------
+
+- The engine's mutant check catches 25 of 30 against 26. The five survivors change no output under the spine's operation rules: two bits of the dependency list, which never delays an issue when operations are an even number of cycles apart, the cache replacement order, the lane compare of a configuration write and a cache entry kept valid across a clk reset, which the interface allows.
+- The hold margin at FF is thin: +1.9 ps inside the engine and +2.6 ps flat, on the write data of the GC bank.
+- The SRAM is the kit's abstract: it has no layout, and its timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the IR drops that rest on it, is an estimate.
+- The IR drops rest on the sign-off's power averaged over the workload run, with 2.5 mW added to every SRAM (117.5 mW for the cluster).
+
+Not run or not checked
+----------------------
+
+- DRC ran on a sample of windows at each level, as the sign-off command does on dies of this size, and ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
+- No dynamic IR drop, current density, crosstalk or noise analysis was run, and the kit has no antenna rules.
+- Capture mode is neither timed on its own nor simulated, and no test patterns or fault coverage were produced.
+- The hand-off constraints resolve each budget's reference pin at SS only.
