@@ -61,7 +61,7 @@ Release 1.0 is tagged `v1.0`. Its figures are those of the table above, from the
 
 ## Closed and open
 
-Closed: the specification and its reviews, RTL at full size with every engine context in use, the self-checking bench (twelve runs; the engine's lines and branches fully covered, the top's mutants 28 of 30 and 17 of 20), three protocol models, constraints by mode, both levels routed to GDS at their frozen outlines with hand-off views and standalone constraints, every sign-off check at both levels but the engine's mutants, and every own check: flat timing in both modes at SS and FF, boundary hold, skew, idle power, SLVT share, summed IR drop, scan shift, the four-state reset check and the hand-off set.
+Closed: the specification and its reviews, RTL at full size with every engine context in use, the self-checking bench (twelve runs; the engine's lines and branches fully covered, the top's mutants 28 of 30 and 17 of 20), three protocol models, constraints by mode, both levels routed to GDS at their frozen outlines with hand-off views and standalone constraints, every sign-off check at both levels but the engine's mutants and the top's levels check, which waits for them, and every own check: flat timing in both modes at SS and FF, boundary hold, skew, idle power, SLVT share, summed IR drop, scan shift, the four-state reset check and the hand-off set.
 
 Open: the engine's mutants, 25 of 30 against 26 ([signoff/pending](signoff/pending)), after three attempts, and limited by logic whose effect the spine's rules hide. The hold margin at FF is thin: +1.9 ps inside the engine and +2.6 ps flat, on the write data of the GC bank. It meets the limit with its uncertainty and derates, and it was not widened after the runs, because that needs a new layout of both levels.
 
