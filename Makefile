@@ -12,7 +12,8 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
-  own-checks signoff release handoff handoff-fails check-floorplan-abstract-fails clean
+  own-checks signoff release handoff handoff-fails check-floorplan-abstract-fails \
+  dependency-cost clean
 
 all: place
 
@@ -28,6 +29,11 @@ bench:
 # Protocol models, run outside continuous integration
 model:
 	models/run.sh
+
+# Cells that the engine's dependency list costs, from a second synthesis
+# with the list tied off
+dependency-cost:
+	$(LEVEL_MAKE) LEVEL=engine dependency-cost
 
 # Levels through synthesis and global placement
 synth:
@@ -157,16 +163,21 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py
 
 # The hand-off constraints are copies of each mode's in which every reference
 # pin that the sign-off helper picks is written in, as resolved on the routed
-# level at SS, because an integrator has no helper. The level's files are
-# read from its flow settings when the recipe runs, after the views exist.
+# level with the three corners of its views loaded, because an integrator has
+# no helper. The level's files are read from its flow settings when the recipe
+# runs, after the views exist.
 HANDOFF_SDC = $(OPENROAD) -no_init -no_splash -threads $(CORES) -exit scripts/handoff_sdc.tcl
 handoff_setting = $$(sed -n 's/^CONFIG_$(2) := //p' build/$(1)/config.mk)
 handoff_sdc = mkdir -p build/$(1)/standalone; \
 	for mode in func shift; do \
 	  echo "handoff: $(1) $$mode constraints, log in build/$(1)/standalone/$$mode.log"; \
 	  HANDOFF_LEFS="$(call handoff_setting,$(1),TECH_LEF) $(call handoff_setting,$(1),SC_LEF) $(call handoff_setting,$(1),ADDITIONAL_LEFS)" \
-	  HANDOFF_LIBS="$(call handoff_setting,$(1),SLOW_LIB_FILES)" \
-	  HANDOFF_DEF=build/$(1)/final.def HANDOFF_SPEF=build/$(1)/tm_$(1)_slow.spef \
+	  HANDOFF_CORNERS="slow typical fast" \
+	  HANDOFF_LIBS_slow="$(call handoff_setting,$(1),SLOW_LIB_FILES)" \
+	  HANDOFF_LIBS_typical="$(call handoff_setting,$(1),TYPICAL_LIB_FILES)" \
+	  HANDOFF_LIBS_fast="$(call handoff_setting,$(1),FAST_LIB_FILES)" \
+	  HANDOFF_SPEF_slow=build/$(1)/tm_$(1)_slow.spef HANDOFF_SPEF_typical=build/$(1)/tm_$(1)_typical.spef \
+	  HANDOFF_SPEF_fast=build/$(1)/tm_$(1)_fast.spef HANDOFF_DEF=build/$(1)/final.def \
 	  HANDOFF_SDC=constraints/$(1)_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(1)_$$mode.sdc \
 	    $(HANDOFF_SDC) 2>&1 | tee build/$(1)/standalone/$$mode.log | grep -E '^(handoff_sdc|Error)' || exit 1; \
 	done

@@ -1,7 +1,7 @@
 Carson-TM release 1.0
 =====================
 
-Release 1.0 is the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of commit 5f82d5f (runs E12 and C10). The design is not signed off: the engine's mutant check is open, and the sign-off command's release bars give SIGNOFF FAIL (mutants) at the engine and SIGNOFF FAIL (levels) at the top.
+Release 1.0 is commit e9c04db: the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of commit 5f82d5f (runs E12 and C10). The design is not signed off: the engine's mutant check is open, and the sign-off command's release bars give SIGNOFF FAIL (mutants) at the engine and SIGNOFF FAIL (levels) at the top.
 
 Hand-off
 --------

@@ -57,7 +57,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures are those of the table above, from the clean-checkout run of commit 5f82d5f. On that build the sign-off command's release bars give SIGNOFF FAIL (mutants) at the engine and SIGNOFF FAIL (levels) at the top, because the engine's mutant item is open ([doc/release.rst](doc/release.rst)).
+Release 1.0 is commit e9c04db. Its figures are those of the table above, from the clean-checkout run of commit 5f82d5f. On that build the sign-off command's release bars give SIGNOFF FAIL (mutants) at the engine and SIGNOFF FAIL (levels) at the top, because the engine's mutant item is open ([doc/release.rst](doc/release.rst)).
 
 ## Closed and open
 
