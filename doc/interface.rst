@@ -22,13 +22,13 @@ Each reset is synchronized in its own domain by two flops, so its effect starts 
 Candidate link
 --------------
 
-==========  =========  ====================================================
-Port        Direction  Use
-==========  =========  ====================================================
-cand_valid  in         A candidate is offered
-cand_ready  out        The cluster can accept a candidate (registered)
-cand_data   in [47:0]  Candidate fields, below
-==========  =========  ====================================================
+==========  ==========  ====================================================
+Port        Direction   Use
+==========  ==========  ====================================================
+cand_valid  in          A candidate is offered
+cand_ready  out         The cluster can accept a candidate (registered)
+cand_data   in [47:0]   Candidate fields, below
+==========  ==========  ====================================================
 
 A candidate is accepted in every cycle in which cand_valid and cand_ready are both high. You may change or withdraw an offered candidate before it is accepted. cand_ready does not depend on cand_valid in the same cycle.
 
@@ -49,13 +49,13 @@ cand_ready is low during a clk reset and during the restamp pass that follows it
 Result link
 -----------
 
-==========  =========  ====================================================
-Port        Direction  Use
-==========  =========  ====================================================
-res_valid   out        A result is presented
-res_ready   in         The receiver takes the result
-res_data    out [23:0] Result fields, below
-==========  =========  ====================================================
+==========  ==========  ====================================================
+Port        Direction   Use
+==========  ==========  ====================================================
+res_valid   out         A result is presented
+res_ready   in          The receiver takes the result
+res_data    out [23:0]  Result fields, below
+==========  ==========  ====================================================
 
 A result is transferred in every cycle in which res_valid and res_ready are both high. While res_valid is high and res_ready is low, res_data holds its value. Results leave in the order in which their candidates were accepted.
 
@@ -77,17 +77,17 @@ Shaping rules
 
 Each node (a queue, a group or a port) has a state word and a configuration word.
 
-================  ======  ===========================================================
-Word and bits     Field   Meaning
-================  ======  ===========================================================
-state 29:0        tokens  Bytes with 12 fraction bits
-state 47:30       deficit Bytes
-state 63:48       last    Tick of the node's last update
-config 23:0       rate    Bytes per tick with 12 fraction bits
-config 41:24      burst   Bytes
-config 57:42      quantum Bytes
-config 63:58      unused  Stored and read back as written
-================  ======  ===========================================================
+================  =======  ===========================================================
+Word and bits     Field    Meaning
+================  =======  ===========================================================
+state 29:0        tokens   Bytes with 12 fraction bits
+state 47:30       deficit  Bytes
+state 63:48       last     Tick of the node's last update
+config 23:0       rate     Bytes per tick with 12 fraction bits
+config 41:24      burst    Bytes
+config 57:42      quantum  Bytes
+config 63:58      unused   Stored and read back as written
+================  =======  ===========================================================
 
 A candidate of length L with tick t is processed at each of its three nodes as follows, in exact integer arithmetic on the fields (tokens and rate in units of 1/4096 byte).
 
@@ -150,7 +150,7 @@ Resets of one domain alone
 
 A clk reset (rst_n low):
 
-- drops every candidate and result in flight; cand_ready and res_valid are low from the second edge after rst_n falls. A candidate in flight when the reset arrives may already have charged any of its levels, or none, and no result is delivered for it;
+- drops every candidate and result in flight; cand_ready and res_valid are low from the second edge after rst_n falls. No result is delivered for a dropped candidate, and whether it was charged is given below;
 - returns TICK_SHIFT, REFRESH_PERIOD, now_tick and the prescaler to their reset values, and invalidates each engine's read-modify-write cache;
 - sets STATUS.CLK_RESET (through a synchronizer), and from then every access to a clk-domain register ends at once with apb_pslverr, including one that was already waiting. A table write that was waiting may or may not have been written. STATUS.CLK_RESET rises and falls a few pclk cycles after the reset, and it stays set long enough to be seen even after a pulse shorter than one pclk cycle, so wait until it reads 0 before you access a clk-domain register;
 - is followed, once released, by the restamp pass, and cand_ready rises when it ends. An APB request that the clk side finds already raised when it leaves reset is not executed after the reset. If the clk side had not answered it before the reset, it answers it with an error. If it had, that answer stands and is not given again, so the access ends with its own result, or with apb_pslverr if STATUS.CLK_RESET reaches the pclk side first.
@@ -162,6 +162,24 @@ A pclk reset (presetn low):
 - leaves TICK_SHIFT, REFRESH_PERIOD and all candidate traffic unchanged. The clk side drops a table command that is still waiting for its engine, finishes one already sent to an engine and returns its handshake to idle. A table write already sent may or may not have been written, and a result for the pclk side is dropped.
 
 The first access after a reset ends behaves as follows. After a clk reset, cand_ready rises at the end of the restamp pass, and a candidate offered in that first cycle is accepted. A TICK_SHIFT or REFRESH_PERIOD access in the restamp pass is answered at once, and a table command waits for the pass to end. After a pclk reset, the first access to a pclk register is answered at once. An access to a clk-domain register waits, with apb_pready low, until the clk side has returned to idle, and then proceeds normally.
+
+Candidates in flight at a clk reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate writes its three levels back to the node tables in one cycle, and the reset invalidates the engines' read-modify-write caches, so the restamp pass finds the tables as the reset left them. A candidate alone in the cluster, with no other candidate, refresh or table command in flight or waiting, is therefore charged at all three levels or at none, and the edge at which the reset acts decides which.
+
+Count the rising edges of clk from the candidate's acceptance edge, at which cand_valid and cand_ready are both sampled high (edge 0), and let edge r be the first edge at which rst_n is sampled low, so that rst_n falls between edges r − 1 and r. Count the cycles from the first cycle in which cand_ready is high after the restamp pass, which is cycle 0 and even. The spine starts engine operations only in every other cycle, counted from the end of the reset, so the parity of the acceptance cycle decides whether the candidate waits one cycle for its engine's slot. The south engines' station adds one more cycle. The first value of r at which the candidate is charged is:
+
+=================  ===================================  ===================================
+Acceptance cycle   NW and NE (port[5:4] is 0 or 1)      SW and SE (port[5:4] is 2 or 3)
+=================  ===================================  ===================================
+Even               8                                    8
+Odd                7                                    9
+=================  ===================================  ===================================
+
+The candidate is charged at every level when r is at least the edge in the table, and at no level when r is smaller. It is accepted only when r ≥ −1, and its result is delivered only when r ≥ 15, so a candidate whose result was dropped has been charged when r lies between the edge in the table and 14.
+
+With other traffic in flight the edge is not given, because the candidate can wait for its engine behind other operations for a time that depends on that traffic. The outcome is then open, and a dropped candidate may have charged any of its levels, or none.
 
 Requests that meet
 ------------------
@@ -208,33 +226,33 @@ Engine operation link
 
 The engine is a hardened block with these ports. Every input ends at a register or at the enable of a clock gate inside the engine, and every output leaves a register.
 
-==================  =========  ==========================================================
-Port                Direction  Use
-==================  =========  ==========================================================
-clk                 in         Main clock
-rst_n               in         Registered copy of the synchronized clk reset, active low
-req_valid           in         An operation is presented
-req_op              in [1:0]   0 candidate, 1 refresh, 2 table read, 3 table write
-req_queue           in [8:0]   Queue index. On a refresh, the walker index i, from which
-                               the engine takes group i mod 256 and port i mod 16
-req_group           in [7:0]   Group index, not used on a refresh
-req_port            in [3:0]   Port index, not used on a refresh
-req_length          in [15:0]  Candidate length in bytes
-req_rob             in [4:0]   Reorder-buffer entry, returned unchanged
-req_table           in [2:0]   Table code for table operations. On a refresh, bit 0 set
-                               marks a restamp: last = tick, tokens and deficit unchanged
-req_wdata           in [63:0]  Word for a table write
-now_tick            in [15:0]  The operation's tick, valid with req_valid
-resp_valid          out        A response is presented
-resp_op             out [1:0]  The operation code
-resp_rob            out [4:0]  The reorder-buffer entry
-resp_grant          out        Candidate granted
-resp_token_short    out [2:0]  Bit 0 queue, 1 group, 2 port
-resp_deficit_short  out [2:0]  Bit 0 queue, 1 group, 2 port
-resp_rdata          out [63:0] Word of a table read. Not defined for other operations
-scan_en, test_mode  in         As at the cluster
-scan_in, scan_out   in, out    Four chains
-==================  =========  ==========================================================
+==================  ==========  ==========================================================
+Port                Direction   Use
+==================  ==========  ==========================================================
+clk                 in          Main clock
+rst_n               in          Registered copy of the synchronized clk reset, active low
+req_valid           in          An operation is presented
+req_op              in [1:0]    0 candidate, 1 refresh, 2 table read, 3 table write
+req_queue           in [8:0]    Queue index. On a refresh, the walker index i, from which
+                                the engine takes group i mod 256 and port i mod 16
+req_group           in [7:0]    Group index, not used on a refresh
+req_port            in [3:0]    Port index, not used on a refresh
+req_length          in [15:0]   Candidate length in bytes
+req_rob             in [4:0]    Reorder-buffer entry, returned unchanged
+req_table           in [2:0]    Table code for table operations. On a refresh, bit 0 set
+                                marks a restamp: last = tick, tokens and deficit unchanged
+req_wdata           in [63:0]   Word for a table write
+now_tick            in [15:0]   The operation's tick, valid with req_valid
+resp_valid          out         A response is presented
+resp_op             out [1:0]   The operation code
+resp_rob            out [4:0]   The reorder-buffer entry
+resp_grant          out         Candidate granted
+resp_token_short    out [2:0]   Bit 0 queue, 1 group, 2 port
+resp_deficit_short  out [2:0]   Bit 0 queue, 1 group, 2 port
+resp_rdata          out [63:0]  Word of a table read. Not defined for other operations
+scan_en, test_mode  in          As at the cluster
+scan_in, scan_out   in, out     Four chains
+==================  ==========  ==========================================================
 
 An operation presented in cycle n gets its response presented in cycle n + 8, for every operation code. For a table operation only the index of the addressed table's level is used. A table read of a state word returns the read-modify-write cache's copy when the node is in it. A table write of a state word goes through the cache like an update.
 

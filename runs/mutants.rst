@@ -100,3 +100,39 @@ The review of the allocation change took the lane out of the E3 table field for 
         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
 
 The survivors are of the kinds in the table above: draw 1 (cache replacement order), 13 (lane compare of a configuration write), 14 and 31 (dependency list) and 22 (a cache entry valid in the first cycle after a clk reset), and in control logic 103 (dependency list), 104 (cache entry kept across a clk reset), 106 (table word reload) and 111 (allocation pointer cleared in idle cycles). The control quota passes at 16 of 20. The item stays in signoff/pending at 25 of 30.
+
+Clk reset sweep
+---------------
+
+Draws 22 and 104 keep a cache entry valid across a clk reset. An entry differs from its bank word only for a candidate that has passed E6, where the cache is written, but not E8, where the banks are, when the reset acts. The restamp pass then takes that entry's tokens and deficit and writes them to the bank, so the candidate ends up charged at the levels whose entries were kept and not at the others. While the interface allowed a dropped candidate to have charged any of its levels, this was not an error. The interface description now gives the exact edge from which a candidate alone in the cluster is charged (Resets of one domain alone, Candidates in flight at a clk reset), so a partial charge, or a charge before that edge, is one.
+
+The clk_reset run now ends with a sweep of 57 resets against a lone candidate, whose steps are listed in Protocol model cases, Clk reset against a lone candidate. The candidate uses queue, group and port 0, which the restamp pass visits first, before it replaces any cache entry. One to five candidates on other NW nodes ahead of it move its three levels through all sixteen entries, because each of them takes three new entries. The sweep was first tried on the simulator against each entry kept valid in turn, both stuck valid and not invalidated by the reset (32 variants), and every variant failed the run. That probe is not part of the bench. In the sign-off check draw 22 (entry 2 here) and draw 104 (entry 0) fail the run with these lines::
+
+  clk reset sweep: engine NW, 4 other nodes first, accepted in an even cycle, rst_n first low at edge 6:
+    group tokens 1012396032 deficit 247167 last 0, expected tokens 1018130432 deficit 248567 last 0 (not charged)
+  clk reset sweep: engine NW, 5 other nodes first, accepted in an odd cycle, rst_n first low at edge 5:
+    queue tokens 1009704960 deficit 246510 last 0, expected tokens 1013624832 deficit 247467 last 0 (not charged)
+
+The check was run at both levels as lock, design, bench, coverage and mutants only, on commit 0971994 with the sweep added and the RTL and the draw unchanged. The engine's check reports::
+
+  FAIL  mutants      2 of 3 items passed, 366 s
+        pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+        pass control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+        fail pending/*: nothing fails under the pending row engine:mutants: remove the row
+
+Both quotas are met. The item failed only on the pending row for the old miss, which was still in signoff/pending for this run and has nothing left to cover. The top reports::
+
+  PASS  mutants      2 of 2 items passed, 418 s
+
+=======  ==========================  =============  ==================
+Level    Build                       All, of 30     Control, of 20
+=======  ==========================  =============  ==================
+engine   runs E11 and E12            25             16
+engine   0971994 and the sweep       26             17
+cluster  8d9d9aa                     28             17
+cluster  0971994 and the sweep       28             17
+=======  ==========================  =============  ==================
+
+The engine's survivors are now draws 1, 13, 14 and 31 and, in control logic, 103, 106 and 111, all of the kinds in the table of engine survivors above. The top's are the abandon flag (draw 0), the E3 lookup of an invalid cache entry (29), the table issue with operations outstanding (92), the request bit of the clk side's arrival test (100) and the request value register (107).
+
+The sweep makes the clk_reset run about 121,000 cycles long instead of 34,000, because each reset is followed by a restamp pass of about 1,040 cycles. In the sign-off bench item the run took 4.8 s at the engine and 5.3 s at the top, and all twelve runs together 22.5 s and 21.7 s, against the 30 s stated in the design description. The machine was heavily loaded during both checks. Run alone on it, the same Verilator build took 3.6 to 4.1 s and the simulator 3.0 to 5.1 s with elaboration, and the simulator ran all twelve runs in 21 s. The gate-level simulations repeat every run, so they grow by the same 87,000 cycles per start. They were not run here.

@@ -1850,6 +1850,195 @@ module tb_cluster;
     note("traffic after the resets");
     pool_repair();
     traffic(1000, 1'b1, 1'b1);
+    drain();
+    run_reset_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clk reset swept across the flight of a lone candidate
+
+  localparam int SWEEP_OTHERS_MAX = 5;
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST = 18;
+
+  string engine_name [4] = '{"NW", "NE", "SW", "SE"};
+  string level_name [3] = '{"queue", "group", "port"};
+  string parity_name [2] = '{"even", "odd"};
+  bit [63:0] sweep_word [4][3];
+
+  // The swept candidate uses index 0 at every level, which the restamp pass visits before it
+  // replaces any cache entry. Indices 1 to 5 of NW are the other nodes.
+  function automatic int sweep_node(int level, int engine, int member);
+    return engine * tm_ref_model::level_size(level) + member;
+  endfunction
+
+  task automatic sweep_read(int engine, int level, output bit [63:0] word);
+    longint unused;
+    table_read_raw(engine, level_code(level, 1'b0), 0, word, unused);
+  endtask
+
+  task automatic sweep_fail(string message);
+    $error("clk reset sweep: %s", message);
+    fail(message);
+  endtask
+
+  // Offer one candidate with nothing else in flight, pull rst_n low so that it is first sampled
+  // low offset edges after the acceptance edge, and read the three nodes after the restamp pass
+  task automatic sweep_point(int engine, int others, int parity, int offset, int low_cycles, output int charged);
+    tm_ref_model::node_t old_node [3];
+    tm_ref_model::node_t new_node [3];
+    tm_ref_model::node_t state;
+    bit [47:0] data;
+    bit [63:0] word;
+    int node [3];
+    longint start;
+    longint fall;
+    longint accepted_before;
+    longint checked_before;
+    bit offered;
+    bit fallen;
+    bit accepted;
+    bit delivered;
+    bit expect_charge;
+    string label;
+
+    label = $sformatf("engine %s, %0d other nodes first, accepted in an %s cycle, rst_n first low at edge %0d",
+                      engine_name[engine], others, parity_name[parity], offset);
+
+    // Touch other nodes first, so that the candidate's levels take other cache entries
+    for (int member = 1; member <= others; member++)
+      send(candidate(sweep_node(0, engine, member), sweep_node(1, engine, member), sweep_node(2, engine, member),
+                     random_range(64, 1518)));
+    drain();
+
+    for (int level = 0; level < 3; level++) begin
+      node[level] = sweep_node(level, engine, 0);
+      old_node[level] = model.get_node(level, node[level]);
+    end
+    data = candidate(node[0], node[1], node[2], random_range(64, 1518));
+
+    // Count the parity from the first cycle of cand_ready after the restamp pass
+    start = cycle + 4;
+    if ((start - epoch_cycle) % 2 != parity)
+      start++;
+    fall = start + offset;
+    accepted_before = accepted_count;
+    checked_before = checked_count;
+
+    // Offer the candidate and pull rst_n low, in either order
+    offered = 1'b0;
+    fallen = 1'b0;
+    wait_cycle(fall < start ? fall : start);
+    while (!offered || !fallen) begin
+      if (cycle == fall) begin
+        want_rst_n = 1'b0;
+        fallen = 1'b1;
+      end
+      if (cycle == start) begin
+        offer_valid = 1'b1;
+        offer_data = data;
+      end
+      @(posedge clk);
+      if (offer_valid && (accept_flag || clk_reset_acted)) begin
+        offer_valid = 1'b0;
+        offered = 1'b1;
+      end
+    end
+    clk_cycles(low_cycles);
+    want_rst_n = 1'b1;
+
+    // Let the reset act before waiting for the pass, because a short pulse ends first
+    while (!clk_reset_acted)
+      @(posedge clk);
+    accepted = accepted_count != accepted_before;
+    delivered = checked_count != checked_before;
+    if (accepted != (offset >= -1))
+      sweep_fail($sformatf("%s: candidate %s", label, accepted ? "accepted" : "not accepted"));
+    if (delivered != (offset >= LAT - 1))
+      sweep_fail($sformatf("%s: result %s", label, delivered ? "delivered" : "not delivered"));
+    wait_epoch();
+
+    // The model charged the candidate when it was accepted
+    for (int level = 0; level < 3; level++) begin
+      new_node[level] = model.get_node(level, node[level]);
+      if (accepted && (new_node[level].tokens == old_node[level].tokens
+                       || new_node[level].deficit == old_node[level].deficit))
+        sweep_fail($sformatf("bench: %s: the candidate is not granted", label));
+    end
+
+    // Compare every level with the rule, and a node that saw only the restamp with its last read
+    expect_charge = accepted && offset >= tm_ref_model::reset_charge_edge(engine, parity);
+    charged = 0;
+    for (int level = 0; level < 3; level++) begin
+      longint tokens;
+      int deficit;
+      sweep_read(engine, level, word);
+      tokens = longint'(word[TOKENS_LSB +: TOKENS_W]);
+      deficit = int'(word[DEFICIT_LSB +: DEFICIT_W]);
+      if (accepted && tokens == new_node[level].tokens && deficit == new_node[level].deficit)
+        charged++;
+      state = expect_charge ? new_node[level] : old_node[level];
+      if (tokens != state.tokens || deficit != state.deficit || word[LAST_LSB +: LAST_W] != '0)
+        sweep_fail($sformatf("%s: %s tokens %0d deficit %0d last %0d, expected tokens %0d deficit %0d last 0 (%s)",
+                             label, level_name[level], tokens, deficit, word[LAST_LSB +: LAST_W], state.tokens,
+                             state.deficit, expect_charge ? "charged" : "not charged"));
+      if (!accepted && word[47:0] != sweep_word[engine][level][47:0])
+        sweep_fail($sformatf("%s: %s read %016h after a restamp pass alone, %016h before it",
+                             label, level_name[level], word, sweep_word[engine][level]));
+      sweep_word[engine][level] = word;
+      state.tokens = tokens;
+      state.deficit = deficit;
+      state.last = 0;
+      state.last_high = 0;
+      state.known = 1'b1;
+      state.last_known = 1'b1;
+      model.set_node(level, node[level], state);
+    end
+  endtask
+
+  task automatic sweep_series(int engine, int others, int parity, int first, int last);
+    int charged;
+    int charged_from;
+    charged_from = last + 1;
+    for (int offset = first; offset <= last; offset++) begin
+      sweep_point(engine, others, parity, offset, offset & 1, charged);
+      if (charged == 3 && charged_from > last)
+        charged_from = offset;
+    end
+    note($sformatf("engine %s, %0d other nodes first, %s cycle: rst_n first low at edges %0d to %0d, charged from %0d",
+                   engine_name[engine], others, parity_name[parity], first, last, charged_from));
+  endtask
+
+  task automatic run_reset_sweep();
+    int charge_edge;
+
+    note("clk reset swept across the flight of a lone candidate");
+    for (int engine = 0; engine < 4; engine++)
+      for (int member = 0; member <= (engine == 0 ? SWEEP_OTHERS_MAX : 0); member++)
+        for (int level = 0; level < 3; level++)
+          node_setup(level, sweep_node(level, engine, member), config_word(0, BURST_FULL, 1000),
+                     state_word(TOKENS_FULL, DEFICIT_FULL));
+    for (int engine = 0; engine < 4; engine++)
+      for (int level = 0; level < 3; level++)
+        sweep_read(engine, level, sweep_word[engine][level]);
+
+    // Sweep every offset on NW, and the edge at the other parity
+    sweep_series(0, 0, 0, SWEEP_FIRST, SWEEP_LAST);
+    charge_edge = tm_ref_model::reset_charge_edge(0, 1);
+    sweep_series(0, 0, 1, charge_edge - 2, charge_edge);
+
+    // Touch one to five other nodes first, so that the candidate's levels land in every cache entry
+    for (int others = 1; others <= SWEEP_OTHERS_MAX; others++) begin
+      charge_edge = tm_ref_model::reset_charge_edge(0, others % 2);
+      sweep_series(0, others, others % 2, charge_edge - 2, charge_edge);
+    end
+
+    // Sweep the edge on the other engines at both parities
+    for (int engine = 1; engine < 4; engine++)
+      for (int parity = 0; parity < 2; parity++) begin
+        charge_edge = tm_ref_model::reset_charge_edge(engine, parity);
+        sweep_series(engine, 0, parity, charge_edge - 2, charge_edge);
+      end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -31,6 +31,19 @@ class tm_ref_model;
     end
   endfunction
 
+  // A clk reset against a candidate alone in the cluster, accepted at edge 0. It is charged
+  // at every level when rst_n is first sampled low at the returned edge or later, and at no
+  // level before. parity is that of the acceptance cycle, counted from the first cycle of
+  // cand_ready after the restamp pass. An even cycle waits one cycle for a north engine's
+  // slot, and an odd cycle for a south engine's, which also has its station.
+  static function int reset_charge_edge(int engine, int parity);
+    int edge_number;
+    edge_number = 8;
+    if (parity != 0)
+      edge_number += engine >= 2 ? 1 : -1;
+    return edge_number;
+  endfunction
+
   // Node indices
   static function int level_size(int level);
     case (level)
