@@ -83,6 +83,9 @@ export MAX_ROUTING_LAYER = M7
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
   DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
 
+# ECO after detailed routing, with the same hold margin in ps as the engine
+export ECO_HOLD_MARGIN = 15
+
 # Final report and stream out, with the engines' layout merged in
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/cluster_layer_rc.tcl
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/final.gds)

@@ -95,5 +95,9 @@ export LIMITS_CAP_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_post_cts.tcl
 
+# ECO after detailed routing. Hold is repaired again at both corners, now on
+# the extracted wires, to a margin in ps that is derived in the plan.
+export ECO_HOLD_MARGIN = 15
+
 # Views at the typical corner too
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
