@@ -79,7 +79,7 @@ CTS_LIMIT = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CON
 endif
 
 .PHONY: synth floorplan place def image equiv check-floorplan clean FORCE \
-  cts grt route final views final-image final-timing
+  cts grt route eco final views final-image final-timing
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/placed.checked
@@ -115,8 +115,11 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call note_inputs,route,$(STAMPS)/cts $(call hooks,$(ROUTE_HOOKS)))
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
-	$(call note_inputs,final,$(STAMPS)/route $(call hooks,$(FINAL_HOOKS)))
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call note_inputs,eco $(ECO_HOLD_ARGS),$(STAMPS)/route $(CONFIG_FLOW_SCRIPTS)/eco.tcl)
+
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	$(call note_inputs,final,$(STAMPS)/eco $(call hooks,$(FINAL_HOOKS)))
 
 # Synthesis at the slow corner
 $(NETLIST): $(STAMPS)/synth
@@ -218,9 +221,25 @@ $(BUILD)/grt.checked: $(RESULTS)/5_1_grt.odb $(CONFIG_FLOW_SCRIPTS)/report_stage
 	touch $@
 
 # Detailed route and fill, once the global route has passed
+$(RESULTS)/5_3_fillcell.odb: $(BUILD)/grt.checked
+	$(ORFS_REPAIR_RUN) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the extracted wires, which the finish step takes as the
+# routed database. The script fails on a router violation or on a miss that
+# it leaves, and then writes 5_4_eco-failed.odb instead. laypnr's hold
+# repair keeps slack in hand at ends that already meet the margin, which
+# took 413 cells in the engine where 4 reached it, so it is told not to.
+ECO_HOLD_ARGS := -hold_missed_only
+eco: $(RESULTS)/5_4_eco.odb
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
+	$(ORFS_REPAIR_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
+	@grep -h "^eco: " $(CONFIG_LOG_DIR)/5_4_eco.log
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(BUILD)/grt.checked
-	$(ORFS_REPAIR_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(ORFS_RUN) do-5_route.sdc
 
 # Final database, DEF and netlist, and the GDS with the cells merged in.
 # The kit's fakeram has no layout, so its cell stays empty in the GDS.
