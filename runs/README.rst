@@ -259,3 +259,47 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,037
      - closure.rst
+   * - E13
+     - 7bf4e9f, hold repair keeping slack in hand
+     - engine, ECO after routing
+     - slack and electrical only, PASS
+     - +50.8 (sign-off, SS)
+     - 0
+     - +18.4 (sign-off, FF)
+     - 0
+     - not run
+     - not recorded
+     - eco.rst
+   * - C11
+     - 7bf4e9f, hold repair keeping slack in hand
+     - cluster, on E13, ECO after routing
+     - ECO only, sign-off not run
+     - +152.9 (ECO, SS)
+     - 0
+     - +20.1 (ECO, FF)
+     - 0
+     - not run
+     - not recorded
+     - eco.rst
+   * - E14
+     - 7bf4e9f
+     - engine, ECO after routing
+     - slack, electrical, routing and drc, PASS
+     - +50.8 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,127
+     - eco.rst
+   * - C12
+     - 7bf4e9f
+     - cluster, on E14, ECO after routing
+     - slack, electrical, routing, clocks and drc, PASS
+     - +187.3 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,059
+     - eco.rst
