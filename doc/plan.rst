@@ -191,6 +191,17 @@ The maximum input and output delay of every engine port is the spine's share plu
 
 The flat timing run across both levels checks these shares against the routed spine. Over both levels the clk sinks spread by 52.3 ps at SS and 35.5 ps at FF (run C10), within the limit of 100 ps.
 
+Hold margin after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing, an ECO repairs hold again at both corners on the extracted wires, to a margin of 15 ps at each level (``ECO_HOLD_MARGIN``). You should keep at least 10 ps of hold at FF at sign-off, and the other 5 ps cover what the ECO does not see:
+
+* Its own extraction and timer read hold up to 1.3 ps above the sign-off command's (runs E13, E14 and C12).
+* Flat timing across both levels can lose a few ps inside a block against the block timed alone. On runs E14 and C12 it lost nothing at FF.
+* The SRAM's Liberty is typical only, so hold into the banks is an estimate. The banks' inputs were the worst hold paths before the ECO.
+
+With this margin the engine kept 15.0 ps and the top 13.7 ps of hold at FF at sign-off, and flat timing 15.0 ps (runs E14 and C12). The ECO needed 4 hold cells in the engine and 478 at the top, and setup did not move.
+
 Power and IR drop
 -----------------
 
