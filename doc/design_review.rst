@@ -1,7 +1,7 @@
 Carson-TM design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5.
 
 Findings
 --------
@@ -155,6 +155,31 @@ Findings
      - minor
      - Comment corrected.
      - Not applicable.
+   * - G1
+     - The interface left the clk-reset outcome of a candidate in flight open ("any of its levels, or none"), although the design fixes it for a candidate alone in the cluster. Two engine mutants that keep a cache entry valid across a clk reset charged a dropped candidate at one level only, which that sentence allowed, so they survived.
+     - serious
+     - The interface description gives the first reset edge, counted from the acceptance edge, from which a lone candidate is charged at all three levels, by engine and acceptance parity (Resets of one domain alone, Candidates in flight at a clk reset). The outcome stays open only with other traffic in flight. The clk_reset run ends with a sweep of 57 resets that reads the three levels back after the restamp pass and checks them exactly, with one to five candidates ahead so that the levels take every cache entry. No RTL change.
+     - Run clk_reset of the bench; the engine's mutant check, 26 of 30 and 17 of 20 with draws 22 and 104 caught (run record Mutants and the tests that answer them, section Clk reset sweep).
+   * - G2
+     - No repair after detailed routing: hold was repaired at global route only, to 8 ps, and routing left 1.9 ps at FF in the engine and 2.2 ps at the top, on SRAM inputs whose Liberty is typical only.
+     - serious
+     - A scripted ECO stage after fill at each level extracts the routed wires, repairs slew, capacitance and hold at both corners to 15 ps, routes the changed nets again and fails on any violation left. The plan derives the margin (Budgets, Hold margin after routing).
+     - Runs E14 and C12 (run record ECO after detailed routing): hold at FF +15.0 ps in the engine and +13.7 ps at the top at sign-off, setup unchanged; the clean-checkout runs E15 and C13.
+   * - G3
+     - The README named release 1.0 by a tag that does not reach a checkout of the repository.
+     - minor
+     - The README and the release note name each release by its commit.
+     - The README, section Release, and the release note.
+   * - G4
+     - The standalone hand-off constraints resolved each budget's reference pin at SS only, while hold is signed off at FF.
+     - minor
+     - The reference pins are resolved with the SS, TT and FF views loaded, as the register nearest the mean clock arrival at all three, and the offset of the chosen pin from the mean is printed for each corner. The integration notes give the figures.
+     - ``make handoff`` in the clean-checkout runs E15 and C13.
+   * - G5
+     - Under the sender rules every context issues in its own E3, so the dependency part of the ready count never holds an issue, and its mutants survive for that reason.
+     - minor
+     - Recorded as the known cost of the thread-select scheme that the specification takes from the reference thesis. ``make dependency-cost`` synthesizes the engine again with the dependency list tied off: the list costs 472 of 20,379 cells, 36 registers and 50.5 µm² of 8,868 µm² of cell area in each engine. The logic is unchanged.
+     - ``make dependency-cost``; the engine's surviving mutants 14, 31 and 103 (run record Mutants and the tests that answer them).
 
 Checked and found sound
 -----------------------

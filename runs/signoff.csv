@@ -7,19 +7,19 @@ cluster,bench_latency_cycles,16
 cluster,bench_load_end_ns,27582
 cluster,bench_load_start_ns,18174
 cluster,bench_random_candidates_per_kcycle,717
-cluster,cell_area_um2,2037.21
+cluster,cell_area_um2,2059.15
 cluster,core_area_um2,6566.25
 cluster,die_area_um2,76961.4
 cluster,excepted_endpoints,832
 cluster,exceptions,16
-cluster,hold_slack_ns,0.002175
+cluster,hold_slack_ns,0.01366
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,117.464
-cluster,setup_slack_ns,0.178294
-cluster,synth_cells,8552
+cluster,power_mw,117.438
+cluster,setup_slack_ns,0.187344
+cluster,synth_cells,8550
 cluster,timed_endpoints,15652
-cluster,wire_length_um,138128
+cluster,wire_length_um,136974
 engine,bench_candidates_per_kcycle,1000
 engine,bench_cycles,26479
 engine,bench_idle_end_ns,31134
@@ -28,15 +28,15 @@ engine,bench_latency_cycles,16
 engine,bench_load_end_ns,27582
 engine,bench_load_start_ns,18174
 engine,bench_random_candidates_per_kcycle,717
-engine,cell_area_um2,4126.39
+engine,cell_area_um2,4126.69
 engine,core_area_um2,16608.6
 engine,die_area_um2,16890.5
 engine,excepted_endpoints,0
 engine,exceptions,4
-engine,hold_slack_ns,0.001875
+engine,hold_slack_ns,0.014993
 engine,period_ns,1.176
-engine,power_mw,29.0699
+engine,power_mw,29.0696
 engine,setup_slack_ns,0.050762
 engine,synth_cells,20371
 engine,timed_endpoints,24048
-engine,wire_length_um,228375
+engine,wire_length_um,228379
