@@ -178,7 +178,7 @@ Findings
    * - G5
      - Under the sender rules every context issues in its own E3, so the dependency part of the ready count never holds an issue, and its mutants survive for that reason.
      - minor
-     - Recorded as the known cost of the thread-select scheme that the specification takes from the reference thesis. ``make dependency-cost`` synthesizes the engine again with the dependency list tied off: the list costs 472 of 20,379 cells, 36 registers and 50.5 µm² of 8,868 µm² of cell area in each engine. The logic is unchanged.
+     - Recorded as the known cost of the thread-select scheme that the specification takes from the reference thesis. ``make dependency-cost`` synthesizes the engine again with the dependency list tied off. On commit 97470ff, whose RTL release 1.1 keeps, the list cost 472 of the 20,379 cells that synthesis reports, 36 registers and 50.5 µm² of 8,868 µm² of cell area in each engine. The logic is unchanged.
      - ``make dependency-cost``; the engine's surviving mutants 14, 31 and 103 (run record Mutants and the tests that answer them).
 
 Checked and found sound

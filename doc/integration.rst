@@ -3,7 +3,7 @@ Carson-TM integration notes
 
 Carson-TM is one hard block, the cluster ``tm_cluster``, which holds four copies of the hardened engine ``tm_engine`` around its spine. It takes dequeue candidates from the buffer manager at the north end of the spine and returns results there, and it is configured through APB at the south end. These notes are for you if you place the cluster in the chip, bring it up and program it, or assemble the top from the engine. The ports and registers are specified in the interface specification, and the sizes and budgets are derived in the plan.
 
-Every figure below names the run that gave it. Runs E12 and C10 are the engine and the top of one ``make signoff`` in a clean checkout, whose commit the README names.
+Every figure below names the run that gave it. Runs E15 and C13 are the engine and the top of one ``make signoff`` in a clean checkout, whose commit the README names.
 
 Cluster in the chip
 -------------------
@@ -22,7 +22,7 @@ pclk, presetn                                                                sou
 scan_en, test_mode, scan_in[19:0], scan_out[19:0]                            south  both
 ===========================================================================  =====  =====  =====================
 
-The budgets count from the mean clock arrival at the cluster's port registers, which is 529 ps after the clk pin at SS, 379 ps at TT and 293 ps at FF, and 187 ps, 132 ps and 102 ps after the pclk pin (run C10). The scan ports' budgets are given under Scan and test modes.
+The budgets count from the mean clock arrival at the cluster's port registers, which is 473 ps after the clk pin at SS, 336 ps at TT and 257 ps at FF, and 176 ps, 126 ps and 97 ps after the pclk pin (run C13). The scan ports' budgets are given under Scan and test modes.
 
 Clocks
 ------
@@ -94,19 +94,19 @@ The rate field holds bytes per tick in units of 1/4096 byte. With clk at 850 MHz
 Bumps and IR drop
 -----------------
 
-The cluster's grid expects supply from the bumps of the chip above it, on a 50 µm pitch for each rail with VSS offset from VDD by half a pitch in both directions, and the array centred on the die. The top's drop check models each bump as points along the M9 straps of its rail under a 16 µm pad. On the present die that gives 30 VDD bumps with 240 points and 35 VSS bumps with 217 points (run C10).If your bump map differs, the top's drop must be checked again with it.
+The cluster's grid expects supply from the bumps of the chip above it, on a 50 µm pitch for each rail with VSS offset from VDD by half a pitch in both directions, and the array centred on the die. The top's drop check models each bump as points along the M9 straps of its rail under a 16 µm pad. On the present die that gives 30 VDD bumps with 240 points and 35 VSS bumps with 217 points (run C13). If your bump map differs, the top's drop must be checked again with it.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. Each engine is fed over its M6 straps, which the top reaches with M7 straps.
 
 ==========================  =====  ================  ================  ======================
 Level                       Limit  VDD               VSS               Run
 ==========================  =====  ================  ================  ======================
-Engine, from its M6 pins    0.5%   0.247%            0.239%            E12
-Top, from the bumps         2.5%   1.766% (11.1 mV)  1.087% (6.85 mV)  C10
-Both levels summed          3%     2.013%            1.326%            E12 and C10, make ir-sum
+Engine, from its M6 pins    0.5%   0.247%            0.239%            E15
+Top, from the bumps         2.5%   1.766% (11.1 mV)  1.087% (6.85 mV)  C13
+Both levels summed          3%     2.013%            1.326%            E15 and C13, make ir-sum
 ==========================  =====  ================  ================  ======================
 
-The drops rest on the sign-off power of 117.5 mW at SS (run C10), with each engine at 29.07 mW (run E12). That power includes the estimate of 2.5 mW for every SRAM and is averaged over the whole workload run of the testbench, not taken at full load (see the plan, section Power and IR drop).
+The drops rest on the sign-off power of 117.4 mW at SS (run C13), with each engine at 29.07 mW (run E15). That power includes the estimate of 2.5 mW for every SRAM and is averaged over the whole workload run of the testbench, not taken at full load (see the plan, section Power and IR drop).
 
 Idle power
 ----------
@@ -128,14 +128,14 @@ Before its window the idle bench releases both resets, sets TICK_SHIFT to 10, wa
 Power at SS (mW)           Full load  Idle
 =========================  =========  ======
 Sequential                 6.763      0.276
-Combinational              7.588      0.613
-Clock                      4.610      0.361
-Standard cells             18.961     1.250
-Of which leakage           0.625      0.732
+Combinational              7.586      0.611
+Clock                      4.568      0.348
+Standard cells             18.917     1.235
+Of which leakage           0.624      0.730
 SRAMs, left out            78.50      4.12
 =========================  =========  ======
 
-Idle standard-cell power is 6.59% of full load, against the limit of 15% (run C10, on the engine of run E12). When the cluster is idle the root gates stop the spine and engine trees, so leakage is most of what remains. The idle window holds no refresh pass, which at TICK_SHIFT 10 runs for about 1,030 cycles every 2^14 ticks.
+Idle standard-cell power is 6.53% of full load, against the limit of 15% (run C13, on the engine of run E15). When the cluster is idle the root gates stop the spine and engine trees, so leakage is most of what remains. The idle window holds no refresh pass, which at TICK_SHIFT 10 runs for about 1,030 cycles every 2^14 ticks.
 
 Scan and test modes
 -------------------
@@ -161,7 +161,7 @@ Chains     Through                       Flops per chain       Clock
 19         spine, pclk flops             144                   pclk
 =========  ============================  ====================  =====
 
-The chains hold all 26,178 flops (run C10), and the shift simulation through every chain (``make scan``) passed on the same build.
+The chains hold all 26,178 flops (run C13), and the shift simulation through every chain (``make scan``) passed on the same build.
 
 Engine partition
 ----------------
@@ -233,7 +233,7 @@ TT      5.7 ps      58.8 ps
 FF      5.6 ps      58.8 ps
 ======  ==========  =========
 
-These are from run E12. The worst register is a response data register at SS and TT, and a request register at FF.
+These are from run E15. The worst register is a response data register at SS and TT, and a request register at FF.
 
 Timing views and insertion delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +249,7 @@ TT      213 ps
 FF      162 ps
 ======  ==================================================
 
-These are from run E12. Your tree must reach each engine's clk pin earlier than the spine's registers by these delays, at both corners. In run C10 the top's tree brought the mean of every engine's registers within 14.8 ps of the spine's mean at SS and 17.0 ps at FF.
+These are from run E15. Your tree must reach each engine's clk pin earlier than the spine's registers by these delays, at both corners. In run C13 the top's registers were clocked between 463.5 and 475.4 ps after the clk pin at SS, and the engines' registers and banks between 437.0 and 492.5 ps. At FF the figures were 243.4 to 258.2 ps and 241.2 to 273.6 ps.
 
 Timing across the engine boundary
 ---------------------------------
@@ -259,19 +259,19 @@ The table gives the worst flat slack, in ps, of the paths that cross the engine 
 =================================  ========  ========  ========  ========
 Path                               func SS   func FF   shift SS  shift FF
 =================================  ========  ========  ========  ========
-Spine to engine, setup             503.3     843.2     9327.3    9667.2
-Spine to engine, hold              181.9     75.4      181.9     75.4
-Engine to spine, setup             479.2     815.9     9303.2    9639.9
-Engine to spine, hold              165.3     75.3      165.3     75.3
-scan_in to engine, setup           219.1     438.2     5513.1    5732.2
-scan_in to engine, hold            162.0     75.9      162.0     75.9
-Engine to scan_out, setup          174.0     434.2     5468.0    5728.2
-Engine to scan_out, hold           257.4     123.4     257.4     123.4
+Spine to engine, setup             501.1     841.2     9325.1    9665.2
+Spine to engine, hold              220.0     85.2      220.0     85.2
+Engine to spine, setup             464.0     818.0     9288.0    9642.0
+Engine to spine, hold              140.9     70.4      140.9     70.4
+scan_in to engine, setup           238.3     454.3     5532.3    5748.3
+scan_in to engine, hold            179.9     80.8      179.9     80.8
+Engine to scan_out, setup          173.9     431.8     5467.9    5725.8
+Engine to scan_out, hold           259.9     117.5     259.9     117.5
 =================================  ========  ========  ========  ========
 
-The figures come from the flat timing of run C10 on the engine of run E12. Each spine row covers 524 engine endpoints (into the engines) or 316 spine endpoints (out of them). The worst setup path into the engines runs from a south station's request register (req_rob) to the engine's E0 register, and the worst hold path into them carries table write data from a south station to the engine's table word register. The worst path out of them, for setup and for hold, carries resp_rdata to a spine register.
+The figures come from the flat timing of run C13 on the engine of run E15. Each spine row covers 524 engine endpoints (into the engines) or 316 spine endpoints (out of them). The worst setup path into the engines runs from a north request register (req_op) to the enable of the engine's table clock gate. The worst hold path into them carries table write data from a south station to the engine's table word register at SS, and the engine's reset from the spine's reset register at FF. The worst setup path out of them carries resp_valid to a spine register, and the worst hold path resp_rdata.
 
-The spine side uses far less than its 650 ps share of the cycle: the boundary keeps at least 479.2 ps of setup slack at SS in mode func, and at least 75.3 ps of hold slack at FF. ``make flat-timing`` prints these paths in each of its logs and gathers them in build/flat_checks/flat/boundary.txt, and it fails if the timer finds no path between the spine's registers and the engine pins.
+The spine side uses far less than its 650 ps share of the cycle: the boundary keeps at least 464.0 ps of setup slack at SS in mode func, and at least 70.4 ps of hold slack at FF. ``make flat-timing`` prints these paths in each of its logs and gathers them in build/flat_checks/flat/boundary.txt, and it fails if the timer finds no path between the spine's registers and the engine pins.
 
 Hand-off files
 --------------
@@ -296,15 +296,24 @@ tm_<level>_func.sdc          ``make handoff``                                   
 tm_<level>_shift.sdc         ``make handoff``                                              build/<level>/standalone/tm_<level>_shift.sdc
 ===========================  ==========================================================  ====================================
 
-Each mode's constraints are written for you as standalone copies of the project's: the reference pin of every budget, which the sign-off tool picks near the mean clock arrival, is written in as it was resolved on the routed level at SS. Set the Tcl variable ``clock_tree_built`` to 1 before you read them, or the clocks stay ideal. The set was last built in runs E12 and C10, a clean checkout of commit 5f82d5f, where the hand-off check passed on all 22 files.
+Each mode's constraints are written for you as standalone copies of the project's: the reference pin of every budget, which the sign-off tool picks near the mean clock arrival, is written in as it was resolved on the routed level with the SS, TT and FF views loaded together, as the register nearest the mean arrival at all three corners. Set the Tcl variable ``clock_tree_built`` to 1 before you read them, or the clocks stay ideal. The table gives the chosen register's clock arrival, and in brackets the mean over all registers of its clock, in mode func (run E15 for the engine, C13 for the top). Because the register lies within 0.1 ps of the mean at every corner, the same copy serves hold at FF as well as setup at SS. In mode shift the offsets are at most 0.16 ps.
+
+======  =====  ========================================================  ===============  ===============  ===============
+Level   Clock  Reference register                                        SS (ps)          TT (ps)          FF (ps)
+======  =====  ========================================================  ===============  ===============  ===============
+engine  clk    ``u_refill_port.e5_product_low[24]``                      304.65 (304.57)  213.15 (213.20)  161.68 (161.65)
+top     clk    ``u_spine.g_engine[3].u_dispatch.g_entry[1].stored[36]``  469.49 (469.43)  332.03 (331.96)  253.04 (253.12)
+top     pclk   ``u_spine.u_apb.apb_prdata[18]``                          174.27 (174.31)  124.35 (124.39)  95.96 (95.98)
+======  =====  ========================================================  ===============  ===============  ===============
+
+The set was last built in runs E15 and C13, where the hand-off check passed on all 22 files.
 
 The top's GDS contains the engine's layout in each of the four instances. The kit's SRAM model has no layout, so the SRAM cells are empty in both GDS files. ``make handoff-fails`` shows the check failing on a copy of the set with one parasitics file removed, one timing view emptied and one mode's constraints still needing the sign-off helper.
 
 Not run or not checked
 ----------------------
 
-- The engine's sign-off is open on mutants, with 25 of 30 caught against 26 needed (run E12), so the top's sign-off is open on that level too (run C10).
-- DRC ran on a sample of windows, as the sign-off does on dies of this size: 162 of the top's 806 windows (run C10) and 36 of the engine's 180 (run E12). Markers in rules that stock blocks break too are not judged (107,054 at the top, 16,596 in the engine).
+- DRC ran on a sample of windows, as the sign-off does on dies of this size: 162 of the top's 806 windows (run C13) and 36 of the engine's 180 (run E15). Markers in rules that stock blocks break too are not judged (107,854 at the top, 16,596 in the engine).
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted. At the top the engine was traced to its pins and not checked inside.
 - The kit's SRAM has no layout. It is an empty cell in the GDS and a black box, taken as its LEF pins, to DRC and LVS.
 - The SRAM's timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the drops that rest on it, is an estimate.
@@ -313,9 +322,8 @@ Not run or not checked
 - The kit has no antenna rules, so antennas were not checked.
 - One set of RC rules serves the slow and the fast corner, so wire capacitance is the same at both.
 - No crosstalk or noise analysis was run, and the router's crosstalk repair is off at the top.
-- Equivalence was proved with scan_en at 0, and the scan outputs were not compared. In the engine, 180 of 17,648 compare points between netlist and RTL rest on 20,000 random cycles instead of a proof (run E12).
+- Equivalence was proved with scan_en at 0, and the scan outputs were not compared. In the engine, 180 of 17,648 compare points between netlist and RTL rest on 20,000 random cycles instead of a proof (run E15).
 - The crossing check searched mode func only and checks structure. Gray coding, pulse widths and data stability are left to the testbench.
 - Capture, with test_mode at 1 and scan_en at 0, is neither timed as a mode of its own nor simulated. No test patterns or fault coverage have been produced, and the shift simulation has no delays.
 - The idle window holds no refresh pass, and the SRAMs are left out of the idle share.
-- The hand-off constraints resolve each budget's reference pin at SS only. Sign-off picks the pin in each corner's own session, so at FF it may pick another register.
-- The hold margin at FF is thin: 1.9 ps inside the engine on the write data of the GC bank (run E12), and 2.6 ps on the same paths flat (run C10). It was not widened after the runs.
+- Hold at FF keeps 15.0 ps inside the engine (run E15), 13.7 ps at the top (run C13) and 15.0 ps flat, after the ECO stage that repairs it to 15 ps on extracted wires. The engine's worst hold paths end on scan inputs and on the inputs of the QC1 bank, whose Liberty is typical only.

@@ -77,11 +77,11 @@ The specification estimates about 22,000 cells for each engine and about 12,000 
 =============================  ============  ====================  =======  =================
 Level                          Estimate      Synthesized           Planned  Size check limit
 =============================  ============  ====================  =======  =================
-Engine                         about 22,000  20,371 (run E12)      44,000   66,000
-Top level, own logic           about 12,000  8,552 (run C10)       24,000   36,000
+Engine                         about 22,000  20,371 (run E15)      44,000   66,000
+Top level, own logic           about 12,000  8,550 (run C13)       24,000   36,000
 =============================  ============  ====================  =======  =================
 
-The size check leaves buffers and tie cells out, and counts 20,366 and 8,548 cells of these netlists. At the top it leaves the engines out. Taking the contexts in turn added 163 synthesized cells to the engine against run E7 (20,208).
+The size check leaves buffers and tie cells out, and counts 20,366 and 8,546 cells of these netlists. At the top it leaves the engines out. Taking the contexts in turn added 163 synthesized cells to the engine against run E7 (20,208).
 
 Latency
 -------
@@ -145,7 +145,7 @@ The first synthesis sets the real figure, and the floorplan script computes the 
    :width: 200px
    :alt: Routed engine, SRAM bands north and south, logic between
 
-   The routed engine of run E12. The banks lie in bands along the north and south edges with the logic between them, and the pins are on the east edge.
+   The routed engine of run E15. The banks lie in bands along the north and south edges with the logic between them, and the pins are on the east edge.
 
 Cluster
 ~~~~~~~
@@ -189,7 +189,7 @@ Left inside the engine, each way   441
 
 The maximum input and output delay of every engine port is the spine's share plus the skew allowance, so 1176 − 35 − 650 − 50 = 441 ps remain inside the engine. For hold, the allowance is taken off the fastest clock-to-output of a spine register (about 30 ps at FF) on inputs, which gives a minimum input delay of −20 ps. On outputs it is added to the spine register's hold time (about 10 ps at FF), which gives a minimum output delay of −60 ps. In mode shift each port gets half the 10 ns cycle outside the engine (5.0 ns), which covers the cluster's 4.0 ns scan budget and the wire through the spine, and keeps the same minimum delays. All delays count from the mean clock arrival at the engine's registers.
 
-The flat timing run across both levels checks these shares against the routed spine. Over both levels the clk sinks spread by 52.3 ps at SS and 35.5 ps at FF (run C10), within the limit of 100 ps.
+The flat timing run across both levels checks these shares against the routed spine. Over both levels the clk sinks spread by 55.5 ps at SS and 32.3 ps at FF (run C13), within the limit of 100 ps.
 
 Hold margin after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,10 +209,10 @@ Power and IR drop
 Item                               Estimate         Measured
 =================================  ===============  ==================================
 SRAMs, 32 × 2.5 mW                 80 mW            not measured
-Standard cells at full load        about 14 mW      18.96 mW (run C10, load window)
-Total                              about 95 mW      117.5 mW by the sign-off (run C10)
-Density over the die               about 1.3 W/mm²  1.53 W/mm² (run C10)
-Density inside an engine           about 1.5 W/mm²  1.72 W/mm² (run E12)
+Standard cells at full load        about 14 mW      18.92 mW (run C13, load window)
+Total                              about 95 mW      117.4 mW by the sign-off (run C13)
+Density over the die               about 1.3 W/mm²  1.53 W/mm² (run C13)
+Density inside an engine           about 1.5 W/mm²  1.72 W/mm² (run E15)
 =================================  ===============  ==================================
 
 The SRAMs' 2.5 mW each is the specification's estimate. No SRAM power has been measured, because the kit's SRAM is an abstract whose only view is typical. The sign-off adds the 2.5 mW to every SRAM on top of the power that this view gives, so its SRAM figures below are estimates too.
@@ -225,19 +225,19 @@ Part (mW)                                  Internal  Switching  Leakage  Total
 Engine SRAMs, typical-only view            6.47      0.07       1.03     7.58
 Engine SRAMs, 8 × 2.5 mW added                                           20.00
 Engine standard cells                      0.80      0.53       0.16     1.49
-One engine (run E12)                                                     29.07
-Top level's own standard cells (run C10)   0.73      0.43       0.03     1.18
-Cluster, four engines and the top (C10)                                  117.46
+One engine (run E15)                                                     29.07
+Top level's own standard cells (run C13)   0.71      0.42       0.03     1.16
+Cluster, four engines and the top (C13)                                  117.44
 =========================================  ========  =========  =======  ======
 
-This power is the average over the whole workload run of 31.1 µs, which holds the bring-up and table writes, 8,000 candidates in 9.4 µs and an idle tail. Its standard-cell power over both levels (7.16 mW) is therefore well below full load. The idle-power check takes the load window alone, in which the standard cells draw 18.96 mW and the SRAMs' view gives 78.50 mW for all 32 banks, close to the estimate of 80 mW (run C10). Taken the requirement's way, 2.5 mW for each SRAM and the standard cells at full load, the cluster draws about 99 mW, so the 117.5 mW behind the drop checks is the larger figure.
+This power is the average over the whole workload run of 31.1 µs, which holds the bring-up and table writes, 8,000 candidates in 9.4 µs and an idle tail. Its standard-cell power over both levels (7.13 mW) is therefore well below full load. The idle-power check takes the load window alone, in which the standard cells draw 18.92 mW and the SRAMs' view gives 78.50 mW for all 32 banks, close to the estimate of 80 mW (run C13). Taken the requirement's way, 2.5 mW for each SRAM and the standard cells at full load, the cluster draws about 99 mW, so the 117.4 mW behind the drop checks is the larger figure.
 
 The static drop budget of 3% per rail is shared between the levels because their drops add: 2.5% for the cluster and 0.5% inside an engine, whose own drop from its M6 pins is expected near 0.2%. The top's sources are the bumps of the chip above, modelled as the M9 strap segments under each bump pad, on a 50 µm pitch per rail. The engine's drop check takes its current from the engine's 29.07 mW above, and the top's from 29.07 mW for each engine and the top's own cells. The drops therefore rest on the measured power with the 2.5 mW estimate added for every SRAM, averaged over the whole workload run and not taken at full load. The integration notes, section Bumps and IR drop, give the measured drops.
 
 Idle power
 ~~~~~~~~~~
 
-At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in SLVT. Flops and clock buffers are therefore RVT, LVT and SLVT go only on paths that need them, and SLVT stays near 10% of cells against the limit of 25%. With about 14 mW of standard-cell power at full load, leakage is then near 0.9 mW, about 6% of full load. When the cluster is idle, the root gates stop the spine and engine trees, and only the time base, the walkers and the synchronizers keep toggling. Refresh passes of all engines run together as one burst. At the operating TICK_SHIFT of 10, one pass of about 1,030 cycles runs every 2^14 ticks (about 19.7 ms), so refresh adds little, and idle power is expected near 7% of full load against the limit of 15%. The idle-power check measured 1.25 mW idle against 18.96 mW at full load, 6.59% (run C10), and the integration notes, section Idle power, describe how.
+At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in SLVT. Flops and clock buffers are therefore RVT, LVT and SLVT go only on paths that need them, and SLVT stays near 10% of cells against the limit of 25%. With about 14 mW of standard-cell power at full load, leakage is then near 0.9 mW, about 6% of full load. When the cluster is idle, the root gates stop the spine and engine trees, and only the time base, the walkers and the synchronizers keep toggling. Refresh passes of all engines run together as one burst. At the operating TICK_SHIFT of 10, one pass of about 1,030 cycles runs every 2^14 ticks (about 19.7 ms), so refresh adds little, and idle power is expected near 7% of full load against the limit of 15%. The idle-power check measured 1.23 mW idle against 18.92 mW at full load, 6.53% (run C13), and the integration notes, section Idle power, describe how.
 
 RTL freeze
 ----------

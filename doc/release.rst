@@ -1,10 +1,66 @@
-Carson-TM release 1.0
-=====================
+Carson-TM release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3312bd6: the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of that commit (runs E15 and C13, 88 minutes on eight threads). The sign-off command gave SIGNOFF PASS at the engine (29 checks) and at the top (30 checks), every own check passed, and ``make release`` on the same build passed the release bars at both levels. Later commits change only documents.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- The interface description gives the exact clk-reset outcome of a candidate alone in the cluster: from which reset edge, counted from its acceptance edge, it is charged at all three levels, by engine and acceptance parity (Resets of one domain alone, Candidates in flight at a clk reset). The clk_reset run sweeps it with 57 resets, and the engine's mutant check now catches 26 of 30 and 17 of 20. The RTL is unchanged.
+- Each level runs a scripted ECO stage after detailed routing, which repairs slew, capacitance and hold at both corners on the extracted wires, to a hold margin of 15 ps, and routes the changed nets again. Hold at FF rose from 1.9 to 15.0 ps in the engine and from 2.2 to 13.7 ps at the top, and setup did not move.
+- The standalone hand-off constraints resolve each reference pin with the SS, TT and FF views loaded, and the chosen register lies within 0.16 ps of the mean clock arrival at every corner.
+- ``make dependency-cost`` measures what the engine's dependency list costs (472 cells, 36 registers and 50.5 µm² in each engine).
+- Releases are named by commit.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds the same set as for release 1.0, which its section Hand-off lists, and the hand-off check passed on all 22 files in run C13. The integration notes, section Hand-off files, list each file with the target that builds it.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =====================  ==========================================
+Target                                         Limit                  Release 1.1
+=============================================  =====================  ==========================================
+Main clock, engine (SS)                        1176 ps                setup +50.8 ps, hold +15.0 ps at FF
+Main clock, top (SS)                           1176 ps                setup +187.3 ps, hold +13.7 ps at FF
+Flat timing, both levels, both modes           ≥ 0                    setup +44.9 ps, hold +15.0 ps
+Skew over both levels                          100 ps                 55.5 ps at SS
+Idle standard-cell power                       15% of full load       6.53%
+SLVT share                                     25% of cells           3.96%
+Static IR drop, both levels summed             3% per rail            VDD 2.01%, VSS 1.33%
+Latency without contention                     18 cycles              16
+Throughput, ports rotating                     1,000 per 1,000        1,000
+Engine mutants caught                          26 of 30               26 of 30
+=============================================  =====================  ==========================================
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM is the kit's abstract: it has no layout, and its timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the IR drops that rest on it, is an estimate.
+- The IR drops rest on the sign-off's power averaged over the workload run, with 2.5 mW added to every SRAM (117.4 mW for the cluster).
+- With other traffic in flight, the interface leaves open whether a candidate dropped by a clk reset was charged. The design writes a candidate's three levels back in one cycle in every case, but the bench checks the all-or-none outcome only for a lone candidate.
+- The dependency list never delays an issue under the sender rules. It is kept as the specification's thread-select scheme asks, and three of the engine's seven surviving mutants lie in it.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran on a sample of windows at each level, as the sign-off command does on dies of this size, and ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
+- No dynamic IR drop, current density, crosstalk or noise analysis was run, and the kit has no antenna rules.
+- Capture mode is neither timed on its own nor simulated, and no test patterns or fault coverage were produced.
+- The ECO stage's retry on a pin without an access point was never exercised, because no run stopped on it.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit e9c04db: the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of commit 5f82d5f (runs E12 and C10). The design is not signed off: the engine's mutant check is open, and the sign-off command's release bars give SIGNOFF FAIL (mutants) at the engine and SIGNOFF FAIL (levels) at the top.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` builds the set below for each level and collects it under build/handoff. The integration notes, section Hand-off files, list each file with the target that builds it.
 
@@ -22,7 +78,7 @@ Constraints             standalone SDC for modes func and shift of each level
 The engine budgets, the engine pin order with the reversed order of the south pair, the idle-power measurement and the bring-up order are in the integration notes.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================  =====================  ==========================================
 Target                                         Limit                  Release 1.0
@@ -40,7 +96,7 @@ Engine mutants caught                          26 of 30               25 of 30
 =============================================  =====================  ==========================================
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The engine's mutant check catches 25 of 30 against 26. The five survivors change no output under the spine's operation rules: two bits of the dependency list, which never delays an issue when operations are an even number of cycles apart, the cache replacement order, the lane compare of a configuration write and a cache entry kept valid across a clk reset, which the interface allows.
 - The hold margin at FF is thin: +1.9 ps inside the engine and +2.6 ps flat, on the write data of the GC bank.
@@ -48,7 +104,7 @@ Known limits
 - The IR drops rest on the sign-off's power averaged over the workload run, with 2.5 mW added to every SRAM (117.5 mW for the cluster).
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - DRC ran on a sample of windows at each level, as the sign-off command does on dies of this size, and ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
 - No dynamic IR drop, current density, crosstalk or noise analysis was run, and the kit has no antenna rules.

@@ -303,3 +303,25 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,059
      - eco.rst
+   * - E15
+     - 3312bd6
+     - engine, clean checkout, make signoff, release 1.1
+     - full sign-off, PASS; release PASS
+     - +50.8 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,127
+     - closure.rst
+   * - C13
+     - 3312bd6
+     - cluster, clean checkout, make signoff, release 1.1
+     - full sign-off, PASS, own checks; release PASS
+     - +187.3 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,059
+     - closure.rst

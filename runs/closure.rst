@@ -86,3 +86,36 @@ The release bars (``make release``, run by hand on the same build with the two l
   SIGNOFF FAIL cluster (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
 Under the release bars an open item fails, so the engine fails on its mutants and the top on its levels check, which waits for the engine.
+
+Release 1.1 clean-checkout run
+------------------------------
+
+Runs E15 and C13 are one ``make signoff`` in a fresh clone of commit 3312bd6 with an empty build folder, on eight threads. It took 88 minutes, 15 more than run E12 and C10, because the clk_reset run of the bench is longer and the hand-off constraints are now resolved with three corners loaded. Both levels pass through the ECO stage after detailed routing. The engine's ECO log equals that of run E14 line for line (4 hold cells added, 5 resized, 18 nets routed again), and every sign-off figure of both levels equals that of runs E14 and C12. The verdict lines::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The engine's mutant check caught 26 of 30 and 17 of 20, the top's 28 of 30 and 17 of 20, and the record check passed at both levels (22 and 23 figures within 2% of runs/signoff.csv, which was recorded from runs E14 and C12). The own checks that followed::
+
+  CHECK PASS                                   floorplan and pin order, engine and top
+  flat_timing: PASS func SS, func FF, shift SS, shift FF
+  check_skew: PASS SS spread 55.5 ps over 26066 sinks, limit 100.0 ps
+  check_skew: PASS FF spread 32.3 ps over 26066 sinks, limit 100.0 ps
+  check_vt_share: PASS flat SLVT 3.96% of 106228 cells, limit 25%
+  check_ir_sum: PASS every rail at most 3% summed over both levels
+  run_scan engine: PASS, 4 chains
+  run_scan cluster: PASS, 20 chains
+  power_share: Idle share 6.53% of the workload's standard-cell power, limit 15%
+  XCHECK PASS
+  check_handoff: PASS 22 files in build/handoff
+  signoff: both levels SIGNOFF PASS and every own check passed
+
+Each check's run that must fail failed. Flat timing gave setup +44.9 ps and hold +33.7 ps at SS, and hold +15.0 ps at FF, and the boundary paths keep at least 464.0 ps of setup slack at SS and 70.4 ps of hold slack at FF.
+
+The release bars (``make release``, on the same build) gave::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  release: both levels passed the release bars
+
+It took 64 minutes. Nothing is open under the release bars, so signoff/pending is empty.

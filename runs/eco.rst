@@ -90,4 +90,4 @@ Every mode and corner passes. At SS the flat worst hold path lies at the top, so
 What was not run
 ----------------
 
-The whole sign-off was not run on these layouts. Only the slack and electrical items ran on both levels, with drc, routing and antenna on the engine and drc, routing, antenna and clocks on the top. The kit has no antenna rules, so that item was not applicable. Equivalence, power, IR drop and the own checks other than flat timing were not run again. The figures that rest on the SRAM's typical-only Liberty are estimates. The handling of DRT-1231, which takes the wires off the nets of a pin without an access point and routes once more, was never exercised, because no run stopped on it. The recorded sign-off figures still hold the release's hold slack (1.9 and 2.2 ps) and the top's setup slack (+178.3 ps), so the record check of the next whole run will fail until they are updated from it.
+The whole sign-off was not run on these layouts. Only the slack and electrical items ran on both levels, with drc, routing and antenna on the engine and drc, routing, antenna and clocks on the top. The kit has no antenna rules, so that item was not applicable. Equivalence, power, IR drop and the own checks other than flat timing were not run again. The figures that rest on the SRAM's typical-only Liberty are estimates. The handling of DRT-1231, which takes the wires off the nets of a pin without an access point and routes once more, was never exercised, because no run stopped on it. The recorded sign-off figures held the release's hold slack (1.9 and 2.2 ps) and the top's setup slack (+178.3 ps), so they were recorded again from runs E14 and C12 with the sign-off command's bench, size, placement, routing, power, slack, constrained and exceptions checks, before the clean-checkout run of release 1.1 (runs E15 and C13), whose record check passed.
