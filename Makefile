@@ -68,14 +68,14 @@ check-floorplan: place
 
 # Show the floorplan check failing on a placed engine with one bank turned
 check-floorplan-fails: engine
-	scripts/floorplan_fault.sh build/engine/placed.def build/lead/fault.def
-	if $(LEVEL_MAKE) LEVEL=engine check-floorplan CHECK_DEF=build/lead/fault.def; then \
+	scripts/floorplan_fault.sh build/engine/placed.def build/faults/fault.def
+	if $(LEVEL_MAKE) LEVEL=engine check-floorplan CHECK_DEF=build/faults/fault.def; then \
 	  echo "check-floorplan-fails: FAIL the check passed a turned bank"; exit 1; fi
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
 
 # Show the floorplan check failing on the built engine abstract with clk and
 # rst_n swapped. It needs the engine's views (make handoff or make signoff).
-ABSTRACT_FAULT = build/lead/swapped
+ABSTRACT_FAULT = build/faults/swapped
 
 check-floorplan-abstract-fails:
 	scripts/floorplan_fault.sh --swap-pins build/engine/tm_engine.lef $(ABSTRACT_FAULT).lef clk rst_n
@@ -192,7 +192,7 @@ handoff:
 # Show the hand-off check failing on a linked copy of the set with one
 # parasitics file missing, one timing view empty and one mode's constraints
 # taken from constraints/, where the helper still resolves the reference pin
-HANDOFF_FAULT = build/lead/handoff
+HANDOFF_FAULT = build/faults/handoff
 
 handoff-fails: handoff
 	rm -rf $(HANDOFF_FAULT)
@@ -210,4 +210,4 @@ handoff-fails: handoff
 	@echo "handoff-fails: the check failed on the missing parasitics, the empty timing view and the unresolved constraints, as it must"
 
 clean:
-	rm -rf build/engine build/cluster build/signoff build/lead build/handoff
+	rm -rf build/engine build/cluster build/signoff build/faults build/handoff
