@@ -12,22 +12,34 @@ SHELL := /bin/bash
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECK_BUILD := $(CHECK_ROOT)/build
 
+# The top is the released one, or with TOP=cluster_eco the top after the
+# functional ECO, with its patched RTL and tests and folders of its own
+TOP ?= cluster
+TOP_SUFFIX := $(if $(filter-out cluster,$(TOP)),_$(TOP))
+ifeq ($(TOP),cluster)
+CHECK_DESIGN ?= $(CHECK_ROOT)/design.json
+CHECK_TESTS ?= $(CHECK_ROOT)/tests
+else
+CHECK_DESIGN ?= $(CHECK_ROOT)/eco/design.json
+CHECK_TESTS ?= $(CHECK_BUILD)/eco/src/tests
+endif
+
 # Routed netlists and their parasitics, or the placed netlists with
 # CHECK_STAGE=placed, which have neither clock trees nor parasitics
 CHECK_STAGE ?= final
-SCAN_BUILD := $(CHECK_BUILD)/scan/$(CHECK_STAGE)
-POWER_BUILD := $(CHECK_BUILD)/power/$(CHECK_STAGE)
+SCAN_BUILD := $(CHECK_BUILD)/scan/$(CHECK_STAGE)$(TOP_SUFFIX)
+POWER_BUILD := $(CHECK_BUILD)/power/$(CHECK_STAGE)$(TOP_SUFFIX)
 ifeq ($(CHECK_STAGE),placed)
 ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/placed.v
-CLUSTER_NETLIST ?= $(CHECK_BUILD)/cluster/placed.v
+CLUSTER_NETLIST ?= $(CHECK_BUILD)/$(TOP)/placed.v
 ENGINE_SPEF ?=
 CLUSTER_SPEF ?=
 POWER_TREES ?= 0
 else
 ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/orfs/results/asap7/engine/base/6_final.v
-CLUSTER_NETLIST ?= $(CHECK_BUILD)/cluster/orfs/results/asap7/cluster/base/6_final.v
+CLUSTER_NETLIST ?= $(CHECK_BUILD)/$(TOP)/orfs/results/asap7/cluster/base/6_final.v
 ENGINE_SPEF ?= $(CHECK_BUILD)/engine/orfs/results/asap7/engine/base/6_final.spef
-CLUSTER_SPEF ?= $(CHECK_BUILD)/cluster/orfs/results/asap7/cluster/base/6_final.spef
+CLUSTER_SPEF ?= $(CHECK_BUILD)/$(TOP)/orfs/results/asap7/cluster/base/6_final.spef
 POWER_TREES ?= 1
 endif
 
@@ -95,10 +107,10 @@ $(POWER_BUILD)/share/workload.power:
 
 # Four-state reset check of the RTL: no control output of the cluster may be
 # unknown once reset has acted, from an unknown start
-XCHECK_BUILD := $(CHECK_BUILD)/xcheck
-XCHECK_RTL := $(foreach file,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_ROOT)/design.json),$(sort $(wildcard $(CHECK_ROOT)/$(file))))
+XCHECK_BUILD := $(CHECK_BUILD)/xcheck$(TOP_SUFFIX)
+XCHECK_RTL := $(foreach file,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN)),$(sort $(wildcard $(CHECK_ROOT)/$(file))))
 XCHECK_FILES := $(XCHECK_RTL) $(CHECK_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
-  $(CHECK_ROOT)/tb/models/fakeram_256x64.sv $(CHECK_ROOT)/tests/xcheck/xcheck_cluster.sv
+  $(CHECK_ROOT)/tb/models/fakeram_256x64.sv $(CHECK_TESTS)/xcheck/xcheck_cluster.sv
 XCHECK_SIMULATOR := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps
 
 .PHONY: xcheck xcheck-fails

@@ -8,9 +8,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLAT_BUILD := $(FLAT_ROOT)/build/flat_checks
+
+# The top is the released one, or with TOP=cluster_eco the top after the
+# functional ECO, whose results go to a folder of their own
+TOP ?= cluster
+FLAT_BUILD := $(FLAT_ROOT)/build/flat_checks$(if $(filter-out cluster,$(TOP)),_$(TOP))
 FLAT_ENGINE_BUILD := $(FLAT_ROOT)/build/engine
-FLAT_CLUSTER_BUILD := $(FLAT_ROOT)/build/cluster
+FLAT_CLUSTER_BUILD := $(FLAT_ROOT)/build/$(TOP)
 FLAT_CLUSTER_RESULTS := $(FLAT_CLUSTER_BUILD)/orfs/results/asap7/cluster/base
 
 # The engine's hand-off netlist and parasitics, and the top's routed ones.
@@ -34,7 +38,7 @@ FLAT_ENGINE_SPEF_SS ?= $(FLAT_ENGINE_BUILD)/tm_engine_slow.spef
 FLAT_ENGINE_SPEF_FF ?= $(FLAT_ENGINE_BUILD)/tm_engine_fast.spef
 FLAT_CLUSTER_SPEF_SS ?= $(FLAT_CLUSTER_RESULTS)/6_final.spef
 FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_SPEF_SS)
-FLAT_COMPARE ?= $(FLAT_ROOT)/build/signoff/cluster/report.json $(FLAT_ROOT)/build/signoff/engine/report.json
+FLAT_COMPARE ?= $(FLAT_ROOT)/build/signoff/$(TOP)/report.json $(FLAT_ROOT)/build/signoff/engine/report.json
 endif
 
 # Liberty of each corner, as the engine flow lists it, SRAM included

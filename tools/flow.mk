@@ -236,8 +236,12 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
 	  ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
 	@grep -h "^eco: " $(CONFIG_LOG_DIR)/5_4_eco.log
 
+# The routed database is the timing ECO's, unless the level's own rules
+# name a later stage in ROUTED_SOURCE, which they set after this rule is read
+ROUTED_SOURCE = $(RESULTS)/5_4_eco.odb
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+.SECONDEXPANSION:
+$(RESULTS)/5_route.odb: $$(ROUTED_SOURCE)
 	cp $< $@
 	$(ORFS_RUN) do-5_route.sdc
 
