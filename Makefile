@@ -9,16 +9,20 @@ SHELL := /bin/bash
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 
+# Top that the own checks and the hand-off take: the top after the
+# STATUS.IDLE ECO (release 1.2), or with TOP=cluster the released one
+TOP ?= cluster_eco
+
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
   own-checks signoff release handoff handoff-fails check-floorplan-abstract-fails \
-  dependency-cost clean
+  dependency-cost eco-src eco-bench eco clean
 
 all: place
 
 # Tests run by continuous integration
-test: bench place equiv early check-floorplan check-floorplan-fails xcheck xcheck-fails
+test: bench eco-bench place equiv early check-floorplan check-floorplan-fails xcheck xcheck-fails
 	@echo "test: all steps passed"
 
 # Function checks of the sign-off command: lock, design, bench and mutants
@@ -34,6 +38,29 @@ model:
 # with the list tied off
 dependency-cost:
 	$(LEVEL_MAKE) LEVEL=engine dependency-cost
+
+# STATUS.IDLE ECO: a copy of the RTL, bench and tests with the patch applied,
+# the bench of its own sign-off configuration, and the ECO on the routed top
+ECO_SRC = build/eco/src
+ECO_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES) LEVEL=cluster_eco \
+  DESIGN_JSON=$(CURDIR)/eco/design.json FUNC_SDC=$(CURDIR)/constraints/cluster_func.sdc \
+  SHIFT_SDC=$(CURDIR)/constraints/cluster_shift.sdc
+
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb tests $(ECO_SRC).new/
+	patch -s -p1 -F0 -N -d $(ECO_SRC).new < eco/idle.patch
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
+	@echo "eco-src: patched copy in $(ECO_SRC)"
+
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench --out build/signoff/cluster_eco.bench
+
+eco: eco-src
+	$(LEVEL_MAKE) LEVEL=cluster final
+	$(ECO_MAKE) final final-image power-sources views
 
 # Levels through synthesis and global placement
 synth:
@@ -86,13 +113,13 @@ check-floorplan-abstract-fails:
 	@echo "check-floorplan-abstract-fails: the check failed on the swapped pins, as it must"
 
 # Flat timing and skew across both levels, from the routed levels
-FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat_checks.mk FLAT_THREADS=$(CORES)
+FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat_checks.mk FLAT_THREADS=$(CORES) TOP=$(TOP)
 
 flat-timing skew flat-timing-fails skew-fails:
 	$(FLAT_MAKE) $@
 
 # SLVT share per level and flat
-VT_SHARE = python3 scripts/check_vt_share.py --block build/engine/final.def --top build/cluster/final.def
+VT_SHARE = python3 scripts/check_vt_share.py --block build/engine/final.def --top build/$(TOP)/final.def
 
 vt-share:
 	$(VT_SHARE)
@@ -105,10 +132,10 @@ vt-share-fails:
 
 # Sum of both levels' static drop per rail, from the two sign-off runs
 IR_SUM = python3 scripts/check_ir_sum.py --block build/signoff/engine/report.json \
-  --top build/signoff/cluster/report.json
+  --top build/signoff/$(TOP)/report.json
 
 ir-sum:
-	$(IR_SUM) --block-layout build/engine/final.def --top-layout build/cluster/final.def
+	$(IR_SUM) --block-layout build/engine/final.def --top-layout build/$(TOP)/final.def
 
 ir-sum-fails:
 	@mkdir -p build/flat_checks
@@ -117,9 +144,9 @@ ir-sum-fails:
 	grep -q '^check_ir_sum: FAIL over' build/flat_checks/ir_sum_fails.log
 
 # Scan shift through every chain, and idle power against the workload's
-CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
+CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk TOP=$(TOP)
 
-scan scan-fails power power-fails xcheck xcheck-fails:
+scan scan-fails power power-fails xcheck xcheck-fails: $(if $(filter cluster_eco,$(TOP)),eco-src)
 	$(CHECK_MAKE) $@
 
 # Own checks of the targets that sign-off does not measure
@@ -128,37 +155,48 @@ own-checks:
 	  check-floorplan-fails check-floorplan-abstract-fails flat-timing-fails skew-fails \
 	  vt-share-fails ir-sum-fails scan-fails power-fails xcheck-fails handoff-fails
 
-# Every level from the RTL to GDS, the sign-off command at each level, and the
-# own checks. Outside continuous integration; a failure is the next work.
+# Every level from the RTL to GDS, the sign-off command at each level, the
+# STATUS.IDLE ECO on the routed top with its own sign-off configuration, and
+# the own checks on the top after the ECO. Outside continuous integration; a
+# failure is the next work.
+SIGNOFF_LEVELS = engine cluster cluster_eco
+
 signoff:
 	failed=""; \
 	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
 	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(CORES) || failed="$$failed engine-signoff"; \
 	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
 	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(CORES) || failed="$$failed cluster-signoff"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	for level in engine cluster; do \
+	{ $(MAKE) eco-src && $(ECO_MAKE) final final-image power-sources views; } || failed="$$failed eco-layout"; \
+	$(SIGNOFF) run signoff/cluster_eco.toml --out build/signoff/cluster_eco -j $(CORES) || failed="$$failed eco-signoff"; \
+	$(MAKE) own-checks TOP=cluster_eco || failed="$$failed own-checks"; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
 	    build/signoff/$$level/report.json 2>/dev/null || echo missing); \
 	  echo "signoff: $$level verdict $$verdict"; \
 	  [ "$$verdict" = PASS ] || failed="$$failed $$level-$$verdict"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels SIGNOFF PASS and every own check passed"
+	echo "signoff: every configuration SIGNOFF PASS and every own check passed"
 
 # The sign-off command's release bars on the levels that make signoff built:
-# nothing may be open. Each level keeps its own report folder.
+# nothing may be open. Each configuration keeps its own report folder.
 release:
 	failed=""; \
-	$(SIGNOFF) run signoff/engine.toml --release --out build/signoff/engine.release -j $(CORES) || failed="$$failed engine"; \
-	$(SIGNOFF) run signoff/cluster.toml --release --out build/signoff/cluster.release -j $(CORES) || failed="$$failed cluster"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level.release -j $(CORES) \
+	    || failed="$$failed $$level"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
-	echo "release: both levels passed the release bars"
+	echo "release: every configuration passed the release bars"
 
-# Hand-off views of both levels, built by the same stages as in sign-off and
-# collected under build/handoff. After make signoff it only writes the
-# constraints and collects.
-HANDOFF = build/handoff
+# Hand-off views of the engine and the top, built by the same stages as in
+# sign-off and collected under build/handoff/RELEASE: release 1.2 takes the
+# top after the STATUS.IDLE ECO, and RELEASE=1.1 the released top without it.
+# After make signoff it only writes the constraints and collects.
+RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,1.2)
+HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),cluster,cluster_eco)
+HANDOFF = build/handoff/$(RELEASE)
 HANDOFF_CHECK = python3 scripts/check_handoff.py
 
 # The hand-off constraints are copies of each mode's in which every reference
@@ -167,6 +205,8 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py
 # no helper. The level's files are read from its flow settings when the recipe
 # runs, after the views exist.
 HANDOFF_SDC = $(OPENROAD) -no_init -no_splash -threads $(CORES) -exit scripts/handoff_sdc.tcl
+# $(1) is the level's build folder and $(2) the level's name in its views
+# and constraints.
 handoff_setting = $$(sed -n 's/^CONFIG_$(2) := //p' build/$(1)/config.mk)
 handoff_sdc = mkdir -p build/$(1)/standalone; \
 	for mode in func shift; do \
@@ -176,18 +216,20 @@ handoff_sdc = mkdir -p build/$(1)/standalone; \
 	  HANDOFF_LIBS_slow="$(call handoff_setting,$(1),SLOW_LIB_FILES)" \
 	  HANDOFF_LIBS_typical="$(call handoff_setting,$(1),TYPICAL_LIB_FILES)" \
 	  HANDOFF_LIBS_fast="$(call handoff_setting,$(1),FAST_LIB_FILES)" \
-	  HANDOFF_SPEF_slow=build/$(1)/tm_$(1)_slow.spef HANDOFF_SPEF_typical=build/$(1)/tm_$(1)_typical.spef \
-	  HANDOFF_SPEF_fast=build/$(1)/tm_$(1)_fast.spef HANDOFF_DEF=build/$(1)/final.def \
-	  HANDOFF_SDC=constraints/$(1)_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(1)_$$mode.sdc \
+	  HANDOFF_SPEF_slow=build/$(1)/tm_$(2)_slow.spef HANDOFF_SPEF_typical=build/$(1)/tm_$(2)_typical.spef \
+	  HANDOFF_SPEF_fast=build/$(1)/tm_$(2)_fast.spef HANDOFF_DEF=build/$(1)/final.def \
+	  HANDOFF_SDC=constraints/$(2)_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(2)_$$mode.sdc \
 	    $(HANDOFF_SDC) 2>&1 | tee build/$(1)/standalone/$$mode.log | grep -E '^(handoff_sdc|Error)' || exit 1; \
 	done
 
-handoff:
+handoff: $(if $(filter cluster_eco,$(HANDOFF_TOP)),eco-src)
 	$(LEVEL_MAKE) LEVEL=engine final views
 	$(LEVEL_MAKE) LEVEL=cluster final views
-	@$(call handoff_sdc,engine)
-	@$(call handoff_sdc,cluster)
-	$(HANDOFF_CHECK) $(HANDOFF) --collect-from build
+	$(if $(filter cluster_eco,$(HANDOFF_TOP)),$(ECO_MAKE) final views)
+	@$(call handoff_sdc,engine,engine)
+	@$(call handoff_sdc,$(HANDOFF_TOP),cluster)
+	$(HANDOFF_CHECK) $(HANDOFF) --collect-from build --top $(HANDOFF_TOP)
+	@echo "handoff: release $(RELEASE) in $(HANDOFF)"
 
 # Show the hand-off check failing on a linked copy of the set with one
 # parasitics file missing, one timing view empty and one mode's constraints
@@ -210,4 +252,4 @@ handoff-fails: handoff
 	@echo "handoff-fails: the check failed on the missing parasitics, the empty timing view and the unresolved constraints, as it must"
 
 clean:
-	rm -rf build/engine build/cluster build/signoff build/faults build/handoff
+	rm -rf build/engine build/cluster build/cluster_eco build/eco build/signoff build/faults build/handoff

@@ -21,12 +21,13 @@ def expected(level):
     return files
 
 
-def source_of(build, level, file):
+def source_of(build, level, file, top):
+    folder = build / (top if level == "cluster" else level)
     if file.endswith(".gds"):
-        return build / level / "final.gds"
+        return folder / "final.gds"
     if file.endswith(".sdc"):
-        return build / level / "standalone" / file
-    return build / level / file
+        return folder / "standalone" / file
+    return folder / file
 
 
 def head(path, size=4096):
@@ -107,16 +108,16 @@ def gds_problems(folder):
     return problems
 
 
-def collect(build, folder):
+def collect(build, folder, top):
     if folder.exists():
         shutil.rmtree(folder)
     for level in LEVELS:
         (folder / level).mkdir(parents=True)
         for file in expected(level):
-            source = source_of(build, level, file)
+            source = source_of(build, level, file, top)
             if source.is_file():
                 shutil.copyfile(source, folder / level / file)
-        print(f"check_handoff: collected {level} views from {build / level}")
+        print(f"check_handoff: collected {level} views from {source_of(build, level, '', top)}")
 
 
 def check(folder):
@@ -148,10 +149,12 @@ def main():
     parser.add_argument("folder", type=Path, help="hand-off folder, with engine/ and cluster/")
     parser.add_argument("--collect-from", type=Path, metavar="BUILD",
                         help="build folder to copy the views from, emptying the hand-off folder first")
+    parser.add_argument("--top", default="cluster",
+                        help="folder under the build folder that holds the top's views (default: cluster)")
     args = parser.parse_args()
 
     if args.collect_from:
-        collect(args.collect_from, args.folder)
+        collect(args.collect_from, args.folder, args.top)
     problems = check(args.folder)
     for problem in problems:
         print(f"check_handoff: FAIL {problem}")
