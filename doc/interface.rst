@@ -166,7 +166,16 @@ The first access after a reset ends behaves as follows. After a clk reset, cand_
 Candidates in flight at a clk reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A candidate writes its three levels back to the node tables in one cycle, and the reset invalidates the engines' read-modify-write caches, so the restamp pass finds the tables as the reset left them. A candidate alone in the cluster, with no other candidate, refresh or table command in flight or waiting, is therefore charged at all three levels or at none, and the edge at which the reset acts decides which.
+Each engine carries out its operations one after another in the order in which it receives them, and it receives its own candidates in acceptance order. An operation writes the state words of its three levels back to the node tables in one cycle, and the reset invalidates the engines' read-modify-write caches, so the restamp pass finds the tables as the reset left them. The reset therefore stops each engine between two of its operations, and after the restamp pass you see the following:
+
+- every dropped candidate has updated all three of its nodes or none of them, where the update is the whole step given under Shaping rules (the charge of a grant, or the refill and any quantum of a defer);
+- on each engine, the candidates that made their update are the first ones in acceptance order up to some point, and none after that point did. Every candidate whose result was delivered is among them.
+
+The tokens and deficit of every node are therefore the state before the traffic with, on each engine, some number of its first candidates applied in order, each at the tick of its acceptance.
+
+Refresh operations take their place in the same order and refill their nodes at their own ticks, which shows in the tokens of a node with a rate above 0 that is below its burst. To predict the state exactly, keep refresh passes away from the traffic before the reset, or give the nodes rate 0 and tokens no higher than their burst, so that a refresh changes nothing. The testbench takes the first way. It leaves REFRESH_PERIOD at its reset value and TICK_SHIFT at 0, so that no pass starts before tick 16,384 after cand_ready rises, and it resets within the first few thousand ticks.
+
+For a candidate alone in the cluster, with no other candidate, refresh or table command in flight or waiting, the edge at which the reset acts decides whether it is charged.
 
 Count the rising edges of clk from the candidate's acceptance edge, at which cand_valid and cand_ready are both sampled high (edge 0), and let edge r be the first edge at which rst_n is sampled low, so that rst_n falls between edges r − 1 and r. Count the cycles from the first cycle in which cand_ready is high after the restamp pass, which is cycle 0 and even. The spine starts engine operations only in every other cycle, counted from the end of the reset, so the parity of the acceptance cycle decides whether the candidate waits one cycle for its engine's slot. The south engines' station adds one more cycle. The first value of r at which the candidate is charged is:
 
@@ -179,7 +188,7 @@ Odd                7                                    9
 
 The candidate is charged at every level when r is at least the edge in the table, and at no level when r is smaller. It is accepted only when r ≥ −1, and its result is delivered only when r ≥ 15, so a candidate whose result was dropped has been charged when r lies between the edge in the table and 14.
 
-With other traffic in flight the edge is not given, because the candidate can wait for its engine behind other operations for a time that depends on that traffic. The outcome is then open, and a dropped candidate may have charged any of its levels, or none.
+With other traffic in flight the edge is not given, because the candidate can wait for its engine behind other operations for a time that depends on that traffic. The two rules above still hold.
 
 Requests that meet
 ------------------

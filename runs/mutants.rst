@@ -136,3 +136,38 @@ cluster  0971994 and the sweep       28             17
 The engine's survivors are now draws 1, 13, 14 and 31 and, in control logic, 103, 106 and 111, all of the kinds in the table of engine survivors above. The top's are the abandon flag (draw 0), the E3 lookup of an invalid cache entry (29), the table issue with operations outstanding (92), the request bit of the clk side's arrival test (100) and the request value register (107).
 
 The sweep makes the clk_reset run about 121,000 cycles long instead of 34,000, because each reset is followed by a restamp pass of about 1,040 cycles. In the sign-off bench item the run took 4.8 s at the engine and 5.3 s at the top, and all twelve runs together 22.5 s and 21.7 s, against the 30 s stated in the design description. The machine was heavily loaded during both checks. Run alone on it, the same Verilator build took 3.6 to 4.1 s and the simulator 3.0 to 5.1 s with elaboration, and the simulator ran all twelve runs in 21 s. The gate-level simulations repeat every run, so they grow by the same 87,000 cycles per start. They were not run here.
+
+Clk resets in contended traffic
+-------------------------------
+
+The sweep covers a candidate alone in the cluster. With other traffic in flight the interface description still allowed a dropped candidate to have charged any of its levels, or none, so a fault that charges one level of a dropped candidate in busy traffic could pass. The RTL gives more than that. An engine writes the three state banks of an operation together, from its E7 stage and under one registered reset, and its operations pass E3 to E8 in the order in which they arrive, which for candidates is acceptance order. The cache is written in E6 but invalidated by the reset, and the restamp pass reads only the banks. No forward path or cache entry outlives the reset. The interface description now states the rule (Resets of one domain alone, Candidates in flight at a clk reset). Every dropped candidate has updated all three of its nodes or none, on each engine the candidates that did are the first ones in acceptance order, and every candidate whose result was delivered is among them. The lone-candidate edges are kept.
+
+The clk_reset run now ends with 12 resets in traffic of one candidate per cycle. Each engine has four queues, two groups and two ports, so its candidates share groups and ports back to back, and port[5:4] rotates so that all four engines are busy. At every other reset one engine takes two candidates in five, so its dispatch queue fills. rst_n falls 6 to 52 cycles into the traffic, for 1 to 4 cycles. After the restamp pass every node is read over APB. For each engine the bench then replays its candidates in acceptance order in the reference model, from the state before the traffic and at their own ticks, and looks for a number of them, no fewer than its delivered results, that gives the tokens and deficit of every node exactly. Refresh is kept out of the window rather than made harmless. REFRESH_PERIOD stays at its reset value with TICK_SHIFT 0, so no pass starts before tick 16,384, and each reset lands within about 4,000 ticks of cand_ready rising. The contended nodes are indices 0 to 3, which the restamp pass visits before it replaces the cache entries that the reset left, and zero to five lead candidates on other nodes before each reset move them to other entries. The run reports, for example::
+
+  contention reset 9 (crowded): rst_n low in cycle 52 of the traffic for 2, 26 results delivered, charged NW 12 of 16 NE 7 of 8 SW 6 of 8 SE 6 of 7
+  65 dropped candidates charged and 107 not
+
+A probe outside the bench counted every number of candidates that fits, and exactly one fitted for every engine at every reset.
+
+The check was shown to fail twice on the simulator, each time with a temporary copy of the bench that was not kept. In the first copy, the expected state left the group of the last dropped and charged candidate uncharged, and the run failed at the first such reset. In the second, the NW group bank's write enable was forced low for six cycles from the fall of rst_n, which leaves a real candidate charged at its queue and port only. Ten of the twelve resets failed, the first with::
+
+  contention reset 1, engine NW: no prefix of its 6 candidates (0 delivered) gives the nodes read.
+    The nearest, 2 charged, differs at 1 of them, first group 0 tokens 566324323 deficit 127905,
+    expected tokens 564444576 deficit 127446
+
+With the sweep left out of the run, the 32 cache variants of the sweep's probe (each entry not invalidated by the reset, or valid again in the first cycle after it) each failed the contention resets, and so did draws 22 and 104 in the sign-off's mutant build, both on NW at contention reset 3. The first contended nodes tried were at mid-table indices, which the restamp pass reaches only after it has replaced every entry, and they caught none of the 32. The probes are not part of the bench.
+
+The mutant check was run at both levels as mutants only, on release 1.1 with the contention resets added and the RTL and the draw unchanged:
+
+=======  ==============================  =============  ==================
+Level    Build                           All, of 30     Control, of 20
+=======  ==============================  =============  ==================
+engine   0971994 and the sweep           26             17
+engine   release 1.1, contention resets  26             17
+cluster  0971994 and the sweep           28             17
+cluster  release 1.1, contention resets  28             17
+=======  ==============================  =============  ==================
+
+No draw is newly caught. Draws 22 and 104, the only ones that keep a cache entry across a clk reset, were already caught by the sweep, which runs first. The survivors at both levels are those listed in the Clk reset sweep section above. Only one of them acts at a clk reset, the E3 lookup of an invalid entry at the top (draw 29), and it changes only a last that the restamp pass ignores.
+
+The contention resets make the clk_reset run 200,351 cycles long instead of 121,397, and 235.6 µs of simulated time against the bench's watchdog of 300 µs. The sign-off bench item (lock, design, bench and coverage) passed three times with the contention resets. It gave all twelve runs together 21.8 s, 23.4 s and 22.5 s of simulation time, against the 30 s stated in the design description, and the clk_reset run took 6.0 s to 7.6 s of wall time, with the machine's load average between 6 and 16. Without the change the bench item gave 20.3 s and 4.4 s earlier in the same session, under a lighter load. Run alternately three times each, the two builds of the clk_reset run took 2.9 to 3.7 s before and 4.1 to 6.4 s after. The gate-level simulations were not run.

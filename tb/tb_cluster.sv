@@ -1852,6 +1852,7 @@ module tb_cluster;
     traffic(1000, 1'b1, 1'b1);
     drain();
     run_reset_sweep();
+    run_reset_contention();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2039,6 +2040,255 @@ module tb_cluster;
         charge_edge = tm_ref_model::reset_charge_edge(engine, parity);
         sweep_series(engine, 0, parity, charge_edge - 2, charge_edge);
       end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clk resets in contended traffic on all four engines
+
+  // Refresh stays out of the window: REFRESH_PERIOD keeps its reset value at TICK_SHIFT 0, so no
+  // pass starts before tick 16,384 of an epoch, and every reset lands within a few thousand ticks.
+  localparam int CONTENTION_POINTS = 12;
+  localparam int CONTENTION_LEAD_MAX = 5;
+
+  int contention_count [3] = '{4, 2, 2};
+  int contention_fall [CONTENTION_POINTS] = '{6, 11, 14, 17, 20, 23, 27, 31, 38, 52, 16, 25};
+  int dropped_charged = 0;
+  int dropped_uncharged = 0;
+
+  // The contended nodes take indices from 0, which the restamp pass visits before it has replaced
+  // the cache entries that the reset left. Lead candidates on nodes from index 8 move the contended
+  // nodes to other cache entries from one reset to the next.
+  function automatic int contention_node(int level, int engine, int member);
+    return engine * tm_ref_model::level_size(level) + member;
+  endfunction
+
+  function automatic int lead_node(int level, int engine, int member);
+    return engine * tm_ref_model::level_size(level) + 8 + member;
+  endfunction
+
+  function automatic bit [47:0] contention_candidate(int engine);
+    int member [3];
+    for (int level = 0; level < 3; level++)
+      member[level] = random_range(0, contention_count[level] - 1);
+    return candidate(contention_node(0, engine, member[0]), contention_node(1, engine, member[1]),
+                     contention_node(2, engine, member[2]), random_range(64, 1518));
+  endfunction
+
+  task automatic contention_read(int engine, int level, int member, output bit [63:0] word);
+    longint unused;
+    int size;
+    size = tm_ref_model::level_size(level);
+    table_read_raw(engine, level_code(level, 1'b0), contention_node(level, engine, member) % size, word, unused);
+  endtask
+
+  // Offer one candidate per cycle, pull rst_n low offset cycles into the traffic, and after the
+  // restamp pass find, for each engine, how many of its first candidates explain every node read
+  task automatic contention_point(int point, int offset, int low_cycles, bit crowd);
+    tm_ref_model::node_t saved [4][3][4];
+    bit [47:0] sent [4][$];
+    longint sent_tick [4][$];
+    int order [$];
+    int delivered [4];
+    int charged [4];
+    bit [63:0] word [4][3][4];
+    longint start;
+    longint fall;
+    longint checked_before;
+    int hot;
+    int number;
+    string summary;
+
+    // Take three new cache entries on each engine for each lead candidate
+    for (int member = 0; member < point % (CONTENTION_LEAD_MAX + 1); member++)
+      for (int engine = 0; engine < 4; engine++)
+        send(candidate(lead_node(0, engine, member), lead_node(1, engine, member), lead_node(2, engine, member),
+                       random_range(64, 1518)));
+    drain();
+
+    // Save the model's nodes
+    for (int engine = 0; engine < 4; engine++)
+      for (int level = 0; level < 3; level++)
+        for (int member = 0; member < contention_count[level]; member++)
+          saved[engine][level][member] = model.get_node(level, contention_node(level, engine, member));
+
+    // One engine takes two candidates in five in a crowded point, so its dispatch queue fills
+    hot = point / 2 % 4;
+    start = cycle + 2;
+    fall = start + offset;
+    checked_before = checked_count;
+    number = 0;
+    wait_cycle(start);
+    while (!clk_reset_acted) begin
+      if (cycle == fall) begin
+        if (refresh_possible())
+          fail("bench: a refresh pass may fall inside the contention window");
+        want_rst_n = 1'b0;
+      end
+      if (cycle == fall + low_cycles)
+        want_rst_n = 1'b1;
+      if (!offer_valid) begin
+        int engine;
+        if (crowd)
+          engine = number % 5 == 0 ? hot : number % 5 - 1;
+        else
+          engine = number % 4;
+        offer_data = contention_candidate(engine);
+        offer_valid = 1'b1;
+      end
+      @(posedge clk);
+      if (accept_flag) begin
+        int engine;
+        engine = int'(offer_data[26:25]);
+        sent[engine].push_back(offer_data);
+        sent_tick[engine].push_back(pending[pending.size() - 1].tick);
+        order.push_back(engine);
+        offer_valid = 1'b0;
+        number++;
+      end
+    end
+    offer_valid = 1'b0;
+    wait_cycle(fall + low_cycles);
+    want_rst_n = 1'b1;
+
+    // Results leave in acceptance order, so the delivered ones are the first accepted
+    delivered = '{0, 0, 0, 0};
+    for (int position = 0; position < int'(checked_count - checked_before); position++)
+      delivered[order[position]]++;
+
+    // Read every node after the restamp pass
+    wait_epoch();
+    for (int engine = 0; engine < 4; engine++)
+      for (int level = 0; level < 3; level++)
+        for (int member = 0; member < contention_count[level]; member++)
+          contention_read(engine, level, member, word[engine][level][member]);
+
+    // Replay each engine's candidates in order from the state before the traffic
+    summary = "";
+    for (int engine = 0; engine < 4; engine++) begin
+      int best;
+      int best_wrong;
+      string best_why;
+      charged[engine] = -1;
+      best = -1;
+      best_wrong = 100;
+      best_why = "";
+      for (int count = delivered[engine]; count <= sent[engine].size() && charged[engine] < 0; count++) begin
+        int wrong;
+        string why;
+        for (int level = 0; level < 3; level++)
+          for (int member = 0; member < contention_count[level]; member++)
+            model.set_node(level, contention_node(level, engine, member), saved[engine][level][member]);
+        for (int position = 0; position < count; position++) begin
+          bit [23:0] unused;
+          void'(model.candidate(sent[engine][position], sent_tick[engine][position], unused));
+        end
+        wrong = 0;
+        why = "";
+        for (int level = 0; level < 3; level++)
+          for (int member = 0; member < contention_count[level]; member++) begin
+            tm_ref_model::node_t state;
+            longint tokens;
+            int deficit;
+            state = model.get_node(level, contention_node(level, engine, member));
+            tokens = longint'(word[engine][level][member][TOKENS_LSB +: TOKENS_W]);
+            deficit = int'(word[engine][level][member][DEFICIT_LSB +: DEFICIT_W]);
+            if (tokens != state.tokens || deficit != state.deficit) begin
+              if (wrong == 0)
+                why = $sformatf("%s %0d tokens %0d deficit %0d, expected tokens %0d deficit %0d", level_name[level],
+                                contention_node(level, engine, member), tokens, deficit, state.tokens, state.deficit);
+              wrong++;
+            end
+          end
+        if (wrong == 0) begin
+          charged[engine] = count;
+        end else if (wrong < best_wrong) begin
+          best = count;
+          best_wrong = wrong;
+          best_why = why;
+        end
+      end
+      if (charged[engine] < 0) begin
+        best_why = $sformatf("The nearest, %0d charged, differs at %0d of them, first %s", best, best_wrong, best_why);
+        fail($sformatf("contention reset %0d, engine %s: no prefix of its %0d candidates (%0d delivered) gives the nodes read. %s",
+                       point, engine_name[engine], sent[engine].size(), delivered[engine], best_why));
+      end else begin
+        dropped_charged += charged[engine] - delivered[engine];
+        dropped_uncharged += sent[engine].size() - charged[engine];
+      end
+      summary = {summary, $sformatf(" %s %0d of %0d", engine_name[engine], charged[engine], sent[engine].size())};
+    end
+
+    // Take the nodes over as read, with last 0 from the restamp pass
+    for (int engine = 0; engine < 4; engine++)
+      for (int level = 0; level < 3; level++)
+        for (int member = 0; member < contention_count[level]; member++) begin
+          tm_ref_model::node_t state;
+          if (word[engine][level][member][LAST_LSB +: LAST_W] != '0)
+            fail($sformatf("contention reset %0d: %s %0d last %0d after the restamp pass", point, level_name[level],
+                           contention_node(level, engine, member), word[engine][level][member][LAST_LSB +: LAST_W]));
+          state = saved[engine][level][member];
+          state.tokens = longint'(word[engine][level][member][TOKENS_LSB +: TOKENS_W]);
+          state.deficit = int'(word[engine][level][member][DEFICIT_LSB +: DEFICIT_W]);
+          state.last = 0;
+          state.last_high = 0;
+          state.known = 1'b1;
+          state.last_known = 1'b1;
+          model.set_node(level, contention_node(level, engine, member), state);
+        end
+    note($sformatf("contention reset %0d%s: rst_n low in cycle %0d of the traffic for %0d, %0d results delivered, charged%s",
+                   point, crowd ? " (crowded)" : "", offset, low_cycles, int'(checked_count - checked_before), summary));
+  endtask
+
+  task automatic run_reset_contention();
+    note("clk resets in contended traffic on all four engines");
+
+    // Lead nodes have rate 0, so that a refresh pass during their setup changes nothing
+    for (int engine = 0; engine < 4; engine++)
+      for (int member = 0; member < CONTENTION_LEAD_MAX; member++)
+        for (int level = 0; level < 3; level++)
+          node_setup(level, lead_node(level, engine, member), config_word(0, BURST_FULL, 1000),
+                     state_word(TOKENS_FULL, DEFICIT_FULL));
+
+    // Set up four queues, two groups and two ports on each engine early in an epoch
+    clk_reset_pulse(4);
+    wait_epoch();
+    for (int engine = 0; engine < 4; engine++)
+      for (int level = 0; level < 3; level++)
+        for (int member = 0; member < contention_count[level]; member++) begin
+          longint rate;
+          longint burst;
+          longint tokens;
+          longint deficit;
+          longint quantum;
+          rate = random_range(1, 400);
+          burst = 240000;
+          tokens = random_range(100000, 200000);
+          deficit = random_range(100000, 200000);
+          quantum = random_range(800, 3000);
+
+          // Queue 2 runs short of tokens at its cap and queue 3 short of deficit
+          if (level == 0 && member == 2) begin
+            rate = FRACTION;
+            burst = 3000;
+            tokens = 1000;
+          end
+          if (level == 0 && member == 3) begin
+            deficit = 300;
+            quantum = 400;
+          end
+          node_setup(level, contention_node(level, engine, member), config_word(rate, burst, quantum),
+                     state_word(tokens * FRACTION, deficit));
+        end
+
+    // Let the restamp pass give every node a known last
+    clk_reset_pulse(4);
+    wait_epoch();
+    for (int point = 0; point < CONTENTION_POINTS; point++)
+      contention_point(point, contention_fall[point], 1 + point % 4, point % 2);
+
+    note($sformatf("%0d dropped candidates charged and %0d not", dropped_charged, dropped_uncharged));
+    if (dropped_charged == 0 || dropped_uncharged == 0)
+      fail("bench: the contention resets missed the window in which dropped candidates are charged");
   endtask
 
   // ---------------------------------------------------------------------------
