@@ -125,7 +125,9 @@ Offset  Name             Access  Domain  Fields
 ======  ===============  ======  ======  =====================================================
 0x000   TICK_SHIFT       RW      clk     [3:0] tick length as a power of two in cycles, 0 to 10. Reset 0
 0x004   REFRESH_PERIOD   RW      clk     [13:0] ticks between refresh passes, minus one. Reset 0x3FFF
-0x008   STATUS           RO      pclk    [0] CLK_RESET: the clk domain is in reset
+0x008   STATUS           RO      pclk    [0] CLK_RESET: the clk domain is in reset.
+                                        [1] IDLE: the cluster holds no candidate or result
+                                        (release 1.2; release 1.1 reads 0)
 0x010   TABLE_ADDR       RW      pclk    [8:0] index, [18:16] table, [21:20] engine. Reset 0
 0x014   TABLE_DATA_LO    RW      pclk    Word bits 31:0. Reset 0
 0x018   TABLE_DATA_HI    RW      pclk    Word bits 63:32. Reset 0
@@ -189,6 +191,24 @@ Odd                7                                    9
 The candidate is charged at every level when r is at least the edge in the table, and at no level when r is smaller. It is accepted only when r ≥ −1, and its result is delivered only when r ≥ 15, so a candidate whose result was dropped has been charged when r lies between the edge in the table and 14.
 
 With other traffic in flight the edge is not given, because the candidate can wait for its engine behind other operations for a time that depends on that traffic. The two rules above still hold.
+
+Bringing the cluster to rest
+----------------------------
+
+STATUS.IDLE (added in release 1.2) tells software that the cluster holds no candidate and no result, so that clk can be stopped or the rates reprogrammed. The cluster is empty after a clk edge when, in the state just after that edge, the clk domain is out of reset and past its restamp pass, and no accepted candidate is held in the input register, the dispatch queues, the stations, the engines, the reorder buffer or the output register. A candidate is held from its acceptance edge up to the edge at which its result is transferred (res_valid and res_ready both sampled high), so a result that waits with res_ready low keeps the cluster busy. A misrouted candidate is held until its error result is transferred. Refresh operations and table commands do not count.
+
+A clk-domain flag is set at each clk edge from the emptiness after the previous edge, and crosses to pclk through a two-flop synchronizer. Let S be the pclk edge at which the APB slave takes the read, which is the first pclk edge at which apb_psel is high, no other transfer is in progress and the pclk domain is out of reset. The read returns in IDLE whether the cluster was empty just after clk edge e, where e + 1 is the last clk edge before pclk edge S − 2, two pclk periods before S. A clk edge that coincides with pclk edge S − 2 can be taken either way. Between edge e and S lie at least two pclk periods and one clk period, and at most two pclk periods and two clk periods. In silicon, the synchronizer can resolve a clk edge close to a pclk edge one pclk period late, which adds up to one pclk period.
+
+It follows that a read taken three or more pclk edges after clk edge E + 1, where the cluster became empty at edge E and stayed empty, returns 1, and that with a candidate accepted every cycle every read returns 0. A read taken less than two pclk periods and two clk periods after an acceptance can still report the cluster as it stood before it.
+
+During a clk reset the cluster counts as busy from edge r + 2, where r is the first clk edge at which rst_n is sampled low, until the restamp pass has ended, so IDLE reads 0 from then until after cand_ready has risen. The flag falls at edge r + 3, the edge at which the clk side raises the flag behind STATUS.CLK_RESET, so with an empty cluster both bits change in the same read (in silicon possibly one read apart). CLK_RESET returns to 0 well before the restamp pass ends, while IDLE stays 0. A clk reset drops every candidate, so no dropped candidate keeps IDLE at 0 afterwards. A pclk reset does not reset the flag or its synchronizer, which run on the free clocks, and candidate traffic goes on. No transfer is taken during a pclk reset, and the first STATUS read after it returns IDLE by the same rule.
+
+To bring the cluster to rest:
+
+1. Stop the buffer manager, so that cand_valid stays low.
+2. Wait at least four pclk cycles after the last candidate could have been accepted, so that no read reports the cluster as it stood before that acceptance.
+3. Poll STATUS until IDLE reads 1, with res_ready high, since a waiting result keeps IDLE at 0.
+4. Stop clk, or reprogram the rates. A refresh pass may still be running, and a clock stop leaves it to go on when clk restarts.
 
 Requests that meet
 ------------------

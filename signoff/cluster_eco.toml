@@ -9,12 +9,21 @@ synth = "build/cluster_eco/synth/tm_cluster.v"
 def = "build/cluster_eco/final.def"
 gds = "build/cluster_eco/final.gds"
 
-# Released routed top as the start
+# Released routed top as the start. The clock tree is kept too, so that the
+# only new sinks are the patch's three flops. Listed: those flops, and the two
+# gates of the old STATUS bit 1 read mux that the new cone leaves without loads
+# and the patch stage removes.
 [frozen]
 start = "build/cluster/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_spine.idle_flag*", "u_spine.u_idle_sync.stage*"]
-reason = "the three flops that the patch adds join the clock tree"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_spine.idle_flag$_DFF_P_",
+  "u_spine.u_idle_sync.stage1$_DFF_P_",
+  "u_spine.u_idle_sync.stage2$_DFF_P_",
+  "_09960_",
+  "_09962_",
+]
+reason = "u_spine.idle_flag and the two u_spine.u_idle_sync stages are the flops that the patch adds, and they join the clk and pclk trees at existing leaf nets; _09960_ and _09962_ formed bit 1 of the old STATUS read mux, which the new cone replaces, and were removed once they drove nothing"
 
 # Size of the ECO, derived in the ECO record from the patch before the run
 [[goal]]
