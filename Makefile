@@ -13,10 +13,13 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 # STATUS.IDLE ECO (release 1.2), or with TOP=cluster the released one
 TOP ?= cluster_eco
 
+# Sign-off configurations that make signoff and make release run
+SIGNOFF_LEVELS = engine cluster cluster_eco
+
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
-  own-checks signoff release handoff handoff-fails check-floorplan-abstract-fails \
+  own-checks signoff release $(addprefix release-,$(SIGNOFF_LEVELS)) handoff handoff-fails check-floorplan-abstract-fails \
   dependency-cost eco-src eco-bench eco clean
 
 all: place
@@ -159,8 +162,6 @@ own-checks:
 # STATUS.IDLE ECO on the routed top with its own sign-off configuration, and
 # the own checks on the top after the ECO. Outside continuous integration; a
 # failure is the next work.
-SIGNOFF_LEVELS = engine cluster cluster_eco
-
 signoff:
 	failed=""; \
 	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
@@ -180,15 +181,13 @@ signoff:
 	echo "signoff: every configuration SIGNOFF PASS and every own check passed"
 
 # The sign-off command's release bars on the levels that make signoff built:
-# nothing may be open. Each configuration keeps its own report folder.
-release:
-	failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level.release -j $(CORES) \
-	    || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
-	echo "release: every configuration passed the release bars"
+# nothing may be open. Each configuration keeps its own report folder, and
+# release-NAME runs one of them, so that make -j can run them side by side.
+release: $(addprefix release-,$(SIGNOFF_LEVELS))
+	@echo "release: every configuration passed the release bars"
+
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/$*.release -j $(CORES)
 
 # Hand-off views of the engine and the top, built by the same stages as in
 # sign-off and collected under build/handoff/RELEASE: release 1.2 takes the
