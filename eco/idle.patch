@@ -63,10 +63,10 @@ index 2cd6406..80ed482 100644
        REG_TABLE_ADDR: begin
          read_value = {10'd0, table_engine, 1'b0, table_code, 7'd0, table_index};
 diff --git a/tb/tb_cluster.sv b/tb/tb_cluster.sv
-index 5e5e4fc..ef4680e 100644
+index 5e5e4fc..4d6b335 100644
 --- a/tb/tb_cluster.sv
 +++ b/tb/tb_cluster.sv
-@@ -1247,6 +1247,534 @@ module tb_cluster;
+@@ -1247,6 +1247,610 @@ module tb_cluster;
      race_done.delete();
    endtask
  
@@ -77,10 +77,11 @@ index 5e5e4fc..ef4680e 100644
 +  localparam int IDLE_POLL_LIMIT = 40;
 +  localparam int IDLE_PHASES = 9;
 +
-+  // Last clk edge before each pclk edge, by pclk edge number, and whether one falls on it
++  // Last clk edge before each pclk edge, by pclk edge number, whether one falls on it, and presetn there
 +  longint clk_edge_before [$];
 +  bit clk_edge_on [$];
 +  realtime pclk_edge_time [$];
++  bit presetn_high [$];
 +  longint last_clk_edge = -1;
 +  realtime last_clk_edge_time = -1.0;
 +  bit link_open = 1'b0;
@@ -89,6 +90,7 @@ index 5e5e4fc..ef4680e 100644
 +    clk_edge_before.push_back(last_clk_edge);
 +    clk_edge_on.push_back(last_clk_edge_time == $realtime);
 +    pclk_edge_time.push_back($realtime);
++    presetn_high.push_back(presetn === 1'b1);
 +  end
 +
 +  // Record after every clk edge whether a candidate is held, and where the link opens and closes
@@ -156,16 +158,27 @@ index 5e5e4fc..ef4680e 100644
 +    end
 +  endfunction
 +
-+  // Judge every STATUS read whose setup phase lies outside presetn, at the master's sample point
++  // Judge every STATUS read at the master's sample point. The slave takes a transfer at the first
++  // pclk edge with apb_psel high, none in progress and presetn sampled high two edges before, so
++  // a read offered while presetn holds is judged from the edge after the reset that takes it.
++  bit status_taken = 1'b0;
++
 +  initial begin : status_watch
 +    forever begin
++      longint upcoming;
 +      @(negedge pclk);
 +      #(APB_SAMPLE_NS);
-+      if (apb_psel === 1'b1 && apb_penable === 1'b0)
-+        status_setup_edge = presetn === 1'b1 ? pclk_edges : -1;
-+      else if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b0
-+               && apb_paddr === REG_STATUS && status_setup_edge >= 0 && !apb_reset_acted())
-+        status_judge(apb_prdata);
++      upcoming = pclk_edges;
++      if (upcoming < 2 || !presetn_high[upcoming - 2] || apb_psel !== 1'b1) begin
++        status_taken = 1'b0;
++      end else if (!status_taken) begin
++        status_taken = 1'b1;
++        status_setup_edge = upcoming;
++      end else if (apb_penable === 1'b1 && apb_pready === 1'b1) begin
++        status_taken = 1'b0;
++        if (apb_pwrite === 1'b0 && apb_paddr === REG_STATUS)
++          status_judge(apb_prdata);
++      end
 +    end
 +  end
 +
@@ -593,6 +606,69 @@ index 5e5e4fc..ef4680e 100644
 +    end
 +  endtask
 +
++  // STATUS reads offered while presetn holds, with results released in the reset, results still
++  // waiting, and candidates accepted in the reset. In the first and third, the cluster's state
++  // at the read's own S differs from that at the first cycle with apb_psel high.
++  task automatic idle_apb_reset_offer_case();
++    string situation [3] = '{"results released in the reset", "results still waiting",
++                             "candidates accepted in the reset"};
++    int seen [2];
++    note("IDLE: STATUS reads offered while presetn holds");
++    seen = '{0, 0};
++    for (int variant = 0; variant < 3; variant++) begin
++      bit [31:0] data;
++      longint reads_before;
++      longint offer_sampled;
++      bit offer_value;
++      idle_settle("");
++
++      // Leave the results waiting on res_ready low
++      want_res_ready = 1'b0;
++      if (variant != 2) begin
++        for (int number = 0; number < 8; number++)
++          send(pool_candidate(number % 4, random_range(64, 1518)));
++        clk_cycles(40);
++        if (!holding || pending.size() != 8)
++          fail("bench: the results did not wait on res_ready");
++      end
++
++      // Change the cluster's state once the read is up in the reset
++      reads_before = status_reads;
++      fork
++        apb_read_in_reset(REG_STATUS, 4, data);
++        begin
++          wait (apb_psel === 1'b1);
++          if (variant == 0)
++            want_res_ready = 1'b1;
++          if (variant == 2)
++            for (int number = 0; number < 8; number++)
++              send(pool_candidate(number % 4, random_range(64, 1518)));
++        end
++      join
++      want_res_ready = 1'b1;
++      if (status_reads != reads_before + 1)
++        fail("bench: the STATUS read offered in presetn was not judged");
++      if (status_expected != (variant == 0))
++        fail($sformatf("bench: the cluster was not as intended at S with %s", situation[variant]));
++
++      // A read taken at the first cycle with apb_psel high would report this edge
++      offer_sampled = tm_ref_model::idle_sampled_edge(clk_edge_before[apb_offer_edge - 2]);
++      offer_value = model.idle_empty(offer_sampled);
++      if (variant != 1 && offer_value == status_expected)
++        fail($sformatf("bench: with %s the first cycle with apb_psel high gives the same IDLE as S", situation[variant]));
++      if (!status_tie)
++        seen[data[1]]++;
++      note($sformatf("%s: read offered at pclk edge %0d, taken at %0d, IDLE %b from clk edge %0d (%b from edge %0d)",
++                     situation[variant], apb_offer_edge, status_setup_edge, data[1], status_sampled, offer_value,
++                     offer_sampled));
++      drain();
++    end
++    idle_settle("");
++    note($sformatf("reads offered in presetn: IDLE 1 in %0d, IDLE 0 in %0d", seen[1], seen[0]));
++    if (seen[0] == 0 || seen[1] == 0)
++      idle_fail("a STATUS read offered in presetn did not give both values of IDLE");
++  endtask
++
 +  function automatic void idle_summary();
 +    note($sformatf("%0d STATUS reads judged by the IDLE rule, %0d of them 1, %0d skipped for a clk edge on pclk edge S - 2",
 +                   status_reads - status_skipped, status_idle_reads, status_skipped));
@@ -601,7 +677,7 @@ index 5e5e4fc..ef4680e 100644
    // ---------------------------------------------------------------------------
    // Run start and end
  
-@@ -1289,6 +1817,7 @@ module tb_cluster;
+@@ -1289,6 +1893,7 @@ module tb_cluster;
                     outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3], outcome_count[4],
                     outcome_count[5], outcome_count[6], outcome_count[7]));
      note($sformatf("%0d APB transfers, %0d clk resets", apb_transfers, clk_resets));
@@ -609,7 +685,7 @@ index 5e5e4fc..ef4680e 100644
      $display("FIGURE cycles %0d", cycle);
      if (errors != 0) begin
        $display("BENCH FAIL");
-@@ -1467,6 +1996,7 @@ module tb_cluster;
+@@ -1467,6 +2072,7 @@ module tb_cluster;
        end
      join
      drain();
@@ -617,7 +693,7 @@ index 5e5e4fc..ef4680e 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1772,6 +2302,7 @@ module tb_cluster;
+@@ -1772,6 +2378,7 @@ module tb_cluster;
      note("TICK_SHIFT 2 from the restamp pass");
      pool_setup(8, 4, 4, 100, 200, 200);
      sentinel_setup();
@@ -625,15 +701,16 @@ index 5e5e4fc..ef4680e 100644
  
      note("rst_n low for 300 cycles in full traffic");
      traffic_stop = 1'b0;
-@@ -2333,6 +2864,7 @@ module tb_cluster;
+@@ -2333,6 +2940,8 @@ module tb_cluster;
        end
      join
      drain();
 +    idle_apb_reset_case();
++    idle_apb_reset_offer_case();
  
      // The restamp pass holds a table command long enough for presetn to catch it
      note("presetn while a table read waits for the restamp pass");
-@@ -2456,7 +2988,7 @@ module tb_cluster;
+@@ -2456,7 +3065,7 @@ module tb_cluster;
      wait_epoch();
  
      note("pclk registers at reset and their fields");
@@ -642,7 +719,7 @@ index 5e5e4fc..ef4680e 100644
      reg_expect(REG_TABLE_ADDR, 0, 1'b0, 0);
      reg_expect(REG_TABLE_DATA_LO, 0, 1'b0, 0);
      reg_expect(REG_TABLE_DATA_HI, 0, 1'b0, 0);
-@@ -2815,6 +3347,7 @@ module tb_cluster;
+@@ -2815,6 +3424,7 @@ module tb_cluster;
        end
      join
      drain();
@@ -650,7 +727,67 @@ index 5e5e4fc..ef4680e 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -3175,9 +3708,9 @@ module tb_cluster;
+@@ -2969,8 +3579,10 @@ module tb_cluster;
+   // ---------------------------------------------------------------------------
+   // Register fields, bank pairs and cache entries read back
+ 
+-  // Offer an APB read while presetn holds, and see it answered once presetn ends
+-  task automatic read_across_apb_reset(bit [11:0] addr, bit [31:0] expected);
++  longint apb_offer_edge = -1;
++
++  // Offer an APB read while presetn holds, keep it up for some cycles, and take its answer once presetn ends
++  task automatic apb_read_in_reset(input bit [11:0] addr, input int hold_cycles, output bit [31:0] data);
+     int waits;
+     @(posedge pclk);
+     #2;
+@@ -2978,6 +3590,7 @@ module tb_cluster;
+     presetn_fall_edge = pclk_edges;
+     repeat (3) @(posedge pclk);
+     @(negedge pclk);
++    apb_offer_edge = pclk_edges;
+     apb_psel = 1'b1;
+     apb_penable = 1'b0;
+     apb_pwrite = 1'b0;
+@@ -2985,7 +3598,7 @@ module tb_cluster;
+     apb_pwdata = '0;
+     @(negedge pclk);
+     apb_penable = 1'b1;
+-    repeat (2) begin
++    repeat (hold_cycles) begin
+       #(APB_SAMPLE_NS);
+       if (apb_pready !== 1'b0)
+         fail($sformatf("apb_pready is %b while presetn holds", apb_pready));
+@@ -3013,9 +3626,12 @@ module tb_cluster;
+     end
+     if (pclk_edges < presetn_rise_edge + 2)
+       fail($sformatf("APB read of %03h answered before presetn had ended", addr));
+-    if (apb_pslverr !== 1'b0 || apb_prdata !== expected)
+-      fail($sformatf("APB read of %03h offered in presetn: pslverr %b data %08h, expected %08h",
+-                     addr, apb_pslverr, apb_prdata, expected));
++    if (addr == REG_STATUS && pclk_edges != status_setup_edge + 1)
++      fail($sformatf("STATUS read offered in presetn answered before pclk edge %0d, taken at edge %0d", pclk_edges,
++                     status_setup_edge));
++    if (apb_pslverr !== 1'b0)
++      fail($sformatf("APB read of %03h offered in presetn ended with pslverr %b", addr, apb_pslverr));
++    data = apb_prdata;
+     @(negedge pclk);
+     apb_psel = 1'b0;
+     apb_penable = 1'b0;
+@@ -3023,6 +3639,13 @@ module tb_cluster;
+     apb_transfers++;
+   endtask
+ 
++  task automatic read_across_apb_reset(bit [11:0] addr, bit [31:0] expected);
++    bit [31:0] data;
++    apb_read_in_reset(addr, 2, data);
++    if (data !== expected)
++      fail($sformatf("APB read of %03h offered in presetn gave %08h, expected %08h", addr, data, expected));
++  endtask
++
+   task automatic run_readback();
+     int pattern [4];
+     int lower;
+@@ -3175,9 +3798,9 @@ module tb_cluster;
        fail("bench: the cache rounds ran into a refresh pass");
  
      // Follow each one with a clk-domain read, which must wait for its own answer and not take
