@@ -25,10 +25,25 @@ except = [
 ]
 reason = "u_spine.idle_flag and the two u_spine.u_idle_sync stages are the flops that the patch adds, and they join the clk and pclk trees at existing leaf nets; _09960_ and _09962_ formed bit 1 of the old STATUS read mux, which the new cone replaces, and were removed once they drove nothing"
 
-# Size of the ECO, derived in the ECO record from the patch before the run
+# Size of the ECO, derived in the ECO's run record from the port report
+# before the layout run: 13 cells ported and 2 left dead, up to one hold
+# buffer at each of the 30 sinks of the two clock leaves that the new flops
+# join and at the 7 new or changed endpoints, and about 60 nets that the port
+# touches, two more for each buffer and a quarter more for wires that the
+# router moves
 [[goal]]
 figure = "cells_added"
-max = 200
+min = 13
+max = 50
+
+[[goal]]
+figure = "cells_removed"
+min = 2
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 170
 
 
 # Modes
