@@ -1,7 +1,7 @@
 Carson-TM design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2.
 
 Findings
 --------
@@ -180,6 +180,31 @@ Findings
      - minor
      - Recorded as the known cost of the thread-select scheme that the specification takes from the reference thesis. ``make dependency-cost`` synthesizes the engine again with the dependency list tied off. On commit 97470ff, whose RTL release 1.1 keeps, the list cost 472 of the 20,379 cells that synthesis reports, 36 registers and 50.5 µm² of 8,868 µm² of cell area in each engine. The logic is unchanged.
      - ``make dependency-cost``; the engine's surviving mutants 14, 31 and 103 (run record Mutants and the tests that answer them).
+   * - H1
+     - The interface left the charge of a dropped candidate open under contention ("any of its levels, or none"), although the design writes a candidate's three levels in one cycle and an engine's operations leave in issue order. A fault that charges one level of a dropped candidate would pass a bench written from that text, and the bench checked all-or-none only for a candidate alone in the cluster.
+     - serious
+     - The interface description states the rule (Resets of one domain alone, Candidates in flight at a clk reset): each dropped candidate has updated all three of its nodes or none, and on each engine the candidates that did are the first ones in acceptance order, every delivered one among them. The clk_reset run ends with 12 resets in traffic of one candidate per cycle on all four engines, with queues, groups and ports shared back to back, reads every node back after the restamp pass and requires some prefix of each engine's candidates, replayed in the reference model, to give every node exactly. Refresh is kept out of the window by the reset value of REFRESH_PERIOD. No RTL change.
+     - Run clk_reset of the bench (65 dropped candidates charged and 107 not over the 12 resets); it failed on a copy of the bench that left one level of a charged candidate uncharged, and on one that held the NW group bank's write enable low after the reset. Mutants unchanged at 26 of 30 and 17 of 20 in the engine and 28 of 30 and 17 of 20 at the top (run record Mutants and the tests that answer them, section Clk resets in contended traffic).
+   * - H2
+     - Every synthesis of the engine warns that ``reset_cycles`` and ``checks_armed`` have start values, which cells do not hold.
+     - minor
+     - The RTL is frozen, so the warnings stand. The tool notes say why: the registers only arm the RTL's assertions after reset, feed nothing else, and synthesis removes them.
+     - The engine's synthesis log and netlist, which holds no cell of either register (clean-checkout run E15).
+   * - H3
+     - The must-fail copies of the floorplan, abstract and hand-off checks were written to a build folder whose name said nothing of them.
+     - minor
+     - They are written under build/faults.
+     - ``make own-checks`` (check-floorplan-fails, check-floorplan-abstract-fails, handoff-fails).
+   * - E1
+     - The plan took a STATUS read's sampling edge as the first pclk cycle with apb_psel high. A read offered during a pclk reset, while waiting results drained, returned IDLE 1 where that edge gave 0, because the slave takes the read only after the reset, and a read right after another transfer with apb_psel held high is taken later too.
+     - minor
+     - The interface description defines the edge as the one at which the slave takes the read: the first pclk edge with apb_psel high, no transfer in progress and the pclk domain out of reset (Bringing the cluster to rest). The read is only ever newer than the plan gave, so the software sequence was safe.
+     - Run apb_reset of the ECO configuration's bench: a STATUS read offered during a pclk reset while waiting results drain (IDLE 1), stay (0) or arrive (0), judged at the edge the slave takes it. A copy of the bench that took the first cycle with apb_psel high failed it.
+   * - E2
+     - The plan did not list the release bench's whole-word STATUS checks or the interface's STATUS row among the things that change. With the patch applied the readback run failed on a STATUS read returning 2, and the apb run passed only because its read came before IDLE rose.
+     - minor
+     - The patch changes the bench's STATUS checks to compare bit 0 exactly and bit 1 against the rule, and the interface description gives the IDLE bit, marked as added in release 1.2.
+     - The ECO configuration's bench runs readback and apb.
 
 Checked and found sound
 -----------------------

@@ -68,7 +68,8 @@ Register        Offset  Domain  Use
 TICK_SHIFT      0x000   clk     Tick length, 2^TICK_SHIFT cycles of clk. 10 in operation
 REFRESH_PERIOD  0x004   clk     Ticks between refresh passes, minus one. The reset value
                                 keeps elapsed times in range
-STATUS          0x008   pclk    CLK_RESET, read before any access to a clk-domain register
+STATUS          0x008   pclk    CLK_RESET, read before any access to a clk-domain register.
+                                IDLE (release 1.2), read before clk is stopped
 TABLE_ADDR      0x010   pclk    Engine, table and index of the next table command
 TABLE_DATA_LO   0x014   pclk    Word bits 31:0 of a table write, or of a table read's result
 TABLE_DATA_HI   0x018   pclk    Word bits 63:32
@@ -90,6 +91,18 @@ Port   port[5:4]       port[3:0]   4 state, 5 configuration
 To write a node's word, write TABLE_ADDR, then TABLE_DATA_LO and TABLE_DATA_HI, then 2 to TABLE_CMD. To read it, write TABLE_ADDR, then 1 to TABLE_CMD, and read the word from TABLE_DATA_LO and TABLE_DATA_HI once the command has ended. For a state word the engine stamps last with the operation's tick and ignores the last field that you wrote.
 
 The rate field holds bytes per tick in units of 1/4096 byte. With clk at 850 MHz and TICK_SHIFT at 10 a tick lasts 1,024 cycles (1.204 µs), so 1 Gbit/s is 150.53 bytes per tick and a rate of 616,563. The largest rate at that setting is about 27 Gbit/s. Write TICK_SHIFT before the tables, or while no candidates flow, because the cycle at which a new value applies is set by the handshake. Table commands may run while candidates flow, and the interface specification, section Requests that meet, gives the outcome of each overlap.
+
+Stopping clk
+------------
+
+Release 1.2 adds STATUS.IDLE, which reads 1 when the cluster holds no candidate and no result. Before you stop clk for an idle period, or reprogram the rates:
+
+#. Stop the buffer manager, so that cand_valid stays low.
+#. Wait at least four pclk cycles, so that no read reports the cluster as it stood before the last acceptance.
+#. Read STATUS until IDLE reads 1, with res_ready high. A result that waits for res_ready keeps IDLE at 0.
+#. Stop clk, or write the tables. A refresh pass may still be running and goes on when clk restarts.
+
+IDLE reports the cluster as it stood two to three pclk periods before the read is taken. The exact rule, and what it reads during and after each reset, is given in the interface specification, section Bringing the cluster to rest. Release 1.1's layout reads IDLE as 0, so software that polls it must know which release it runs on.
 
 Bumps and IR drop
 -----------------
@@ -276,24 +289,24 @@ The spine side uses far less than its 650 ps share of the cycle: the boundary ke
 Hand-off files
 --------------
 
-``make handoff`` builds the views of both levels and collects them under build/handoff, one folder for each level. It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
+``make handoff`` builds the views of the engine and of the top of release 1.2, after the STATUS.IDLE ECO, and collects them under build/handoff/1.2, one folder for each level. ``make handoff RELEASE=1.1`` collects release 1.1's set, with the top before the ECO, under build/handoff/1.1. It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's, then the ECO's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
 
-In the table, ``<level>`` is ``engine`` or ``cluster``. Every file lands in build/handoff/<level>/.
+In the table, ``<level>`` is ``engine`` or ``cluster``, and ``<build>`` is the level's build folder: ``engine``, and for the top ``cluster_eco`` in release 1.2 or ``cluster`` in release 1.1, whose flow is ``LEVEL=cluster_eco`` through ``make eco``. Every file lands in build/handoff/<release>/<level>/.
 
 ===========================  ==========================================================  ====================================
 File                         Built by                                                    Copied from
 ===========================  ==========================================================  ====================================
-tm_<level>.gds               ``make -f tools/flow.mk LEVEL=<level> final``               build/<level>/final.gds
-tm_<level>.lef               ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>.lef
-tm_<level>_slow.lib          ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_slow.lib
-tm_<level>_typical.lib       ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_typical.lib
-tm_<level>_fast.lib          ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_fast.lib
-tm_<level>.v                 ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>.v
-tm_<level>_slow.spef         ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_slow.spef
-tm_<level>_typical.spef      ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_typical.spef
-tm_<level>_fast.spef         ``make -f tools/flow.mk LEVEL=<level> views``               build/<level>/tm_<level>_fast.spef
-tm_<level>_func.sdc          ``make handoff``                                              build/<level>/standalone/tm_<level>_func.sdc
-tm_<level>_shift.sdc         ``make handoff``                                              build/<level>/standalone/tm_<level>_shift.sdc
+tm_<level>.gds               ``make -f tools/flow.mk LEVEL=<level> final``               build/<build>/final.gds
+tm_<level>.lef               ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>.lef
+tm_<level>_slow.lib          ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>_slow.lib
+tm_<level>_typical.lib       ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>_typical.lib
+tm_<level>_fast.lib          ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>_fast.lib
+tm_<level>.v                 ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>.v
+tm_<level>_slow.spef         ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>_slow.spef
+tm_<level>_typical.spef      ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>_typical.spef
+tm_<level>_fast.spef         ``make -f tools/flow.mk LEVEL=<level> views``               build/<build>/tm_<level>_fast.spef
+tm_<level>_func.sdc          ``make handoff``                                              build/<build>/standalone/tm_<level>_func.sdc
+tm_<level>_shift.sdc         ``make handoff``                                              build/<build>/standalone/tm_<level>_shift.sdc
 ===========================  ==========================================================  ====================================
 
 Each mode's constraints are written for you as standalone copies of the project's: the reference pin of every budget, which the sign-off tool picks near the mean clock arrival, is written in as it was resolved on the routed level with the SS, TT and FF views loaded together, as the register nearest the mean arrival at all three corners. Set the Tcl variable ``clock_tree_built`` to 1 before you read them, or the clocks stay ideal. The table gives the chosen register's clock arrival, and in brackets the mean over all registers of its clock, in mode func (run E15 for the engine, C13 for the top). Because the register lies within 0.1 ps of the mean at every corner, the same copy serves hold at FF as well as setup at SS. In mode shift the offsets are at most 0.16 ps.
