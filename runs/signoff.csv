@@ -20,6 +20,27 @@ cluster,setup_slack_ns,0.187344
 cluster,synth_cells,8550
 cluster,timed_endpoints,15652
 cluster,wire_length_um,136974
+cluster_eco,bench_candidates_per_kcycle,1000
+cluster_eco,bench_cycles,26479
+cluster_eco,bench_idle_end_ns,31134
+cluster_eco,bench_idle_start_ns,27606
+cluster_eco,bench_latency_cycles,16
+cluster_eco,bench_load_end_ns,27582
+cluster_eco,bench_load_start_ns,18174
+cluster_eco,bench_random_candidates_per_kcycle,717
+cluster_eco,cell_area_um2,2062.43
+cluster_eco,core_area_um2,6566.25
+cluster_eco,die_area_um2,76961.4
+cluster_eco,excepted_endpoints,836
+cluster_eco,exceptions,16
+cluster_eco,hold_slack_ns,0.013408
+cluster_eco,max_delays_ns,1.176
+cluster_eco,period_ns,1.176
+cluster_eco,power_mw,117.44
+cluster_eco,setup_slack_ns,0.186966
+cluster_eco,synth_cells,8547
+cluster_eco,timed_endpoints,15664
+cluster_eco,wire_length_um,137396
 engine,bench_candidates_per_kcycle,1000
 engine,bench_cycles,26479
 engine,bench_idle_end_ns,31134
