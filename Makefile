@@ -49,14 +49,18 @@ ECO_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES) LEVEL=cl
   DESIGN_JSON=$(CURDIR)/eco/design.json FUNC_SDC=$(CURDIR)/constraints/cluster_func.sdc \
   SHIFT_SDC=$(CURDIR)/constraints/cluster_shift.sdc
 
+# The copy is replaced only when its content changes, so that a sign-off run
+# reading it is never left without its files.
 eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
 	cp -r rtl tb tests $(ECO_SRC).new/
 	patch -s -p1 -F0 -N -d $(ECO_SRC).new < eco/idle.patch
-	rm -rf $(ECO_SRC)
-	mv $(ECO_SRC).new $(ECO_SRC)
-	@echo "eco-src: patched copy in $(ECO_SRC)"
+	if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC).new; echo "eco-src: patched copy in $(ECO_SRC) is current"; \
+	else \
+	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco-src: patched copy in $(ECO_SRC)"; \
+	fi
 
 eco-bench: eco-src
 	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench --out build/signoff/cluster_eco.bench
