@@ -242,7 +242,7 @@ At SS and 100 C an SDFHx1 leaks about 3.4 nW in RVT, 23 nW in LVT and 148 nW in 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3dfb2c3. A later change needs a reason from a report, a review or a failing test, and is recorded in the runs. The outlines that the specification's utilization gives from the frozen RTL are:
+The RTL is frozen at commit 3dfb2c3. A later change needs a reason from a report, a review or a failing test, and is recorded in the runs. Release 1.2 leaves the frozen RTL as it is and adds STATUS.IDLE as a functional ECO, whose RTL and bench change is a patch that the build applies to a copy (STATUS.IDLE functional ECO). The outlines that the specification's utilization gives from the frozen RTL are:
 
 ==========  ==========================  ==========================  ============
 Level       Core (µm)                   Die (µm)                    Die area

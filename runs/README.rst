@@ -325,3 +325,25 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,059
      - closure.rst
+   * - P1
+     - ff1573b on the build of C13
+     - cluster after the STATUS.IDLE ECO
+     - patch stage, finish and views
+     - +178.0 (patch stage extraction, SS)
+     - 0
+     - +15.1 (patch stage extraction, FF)
+     - 0
+     - 0
+     - 2,062
+     - eco_idle.rst
+   * - P2
+     - f0dbbf3 on the layout of P1
+     - cluster after the STATUS.IDLE ECO
+     - sign-off of the ECO configuration, PASS; own checks
+     - +187.0 (sign-off, SS)
+     - 0
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0 (162 of 806 windows)
+     - 2,062
+     - eco_idle.rst

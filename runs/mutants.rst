@@ -171,3 +171,12 @@ cluster  release 1.1, contention resets  28             17
 No draw is newly caught. Draws 22 and 104, the only ones that keep a cache entry across a clk reset, were already caught by the sweep, which runs first. The survivors at both levels are those listed in the Clk reset sweep section above. Only one of them acts at a clk reset, the E3 lookup of an invalid entry at the top (draw 29), and it changes only a last that the restamp pass ignores.
 
 The contention resets make the clk_reset run 200,351 cycles long instead of 121,397, and 235.6 µs of simulated time against the bench's watchdog of 300 µs. The sign-off bench item (lock, design, bench and coverage) passed three times with the contention resets. It gave all twelve runs together 21.8 s, 23.4 s and 22.5 s of simulation time, against the 30 s stated in the design description, and the clk_reset run took 6.0 s to 7.6 s of wall time, with the machine's load average between 6 and 16. Without the change the bench item gave 20.3 s and 4.4 s earlier in the same session, under a lighter load. Run alternately three times each, the two builds of the clk_reset run took 2.9 to 3.7 s before and 4.1 to 6.4 s after. The gate-level simulations were not run.
+
+STATUS.IDLE ECO
+---------------
+
+The ECO configuration draws its mutants from the patched RTL and runs them against the patched bench (run P2)::
+
+  PASS  mutants      2 of 2 items passed, 1832 s
+
+It caught 28 of 30, with one more proved equivalent, and 17 of 20 in control logic. The survivors are draws 0, 29, 92, 100 and 107, the same five that survive at the top of release 1.1, for the reasons above. No draw fell in the new flag, its synchronizer or the STATUS read mux. The bench's IDLE checks were therefore also run against twelve mutants made by hand in copies of the patched RTL, outside the sign-off command, and each one failed the bench: each of the five terms of the flag dropped in turn (link open, clk reset, input register, reorder buffer, output register), the flag made combinational, the flag on the gated clock, a synchronizer of one and of three flops, the synchronizer on the gated pclk, STATUS bits 0 and 1 swapped, and IDLE in bit 2. The clk reset term is caught only by the check of edge r + 2 in the clk_reset_table run.
