@@ -284,7 +284,7 @@ Engine to scan_out, hold           259.9     117.5     259.9     117.5
 
 The figures come from the flat timing of run C13 on the engine of run E15. Each spine row covers 524 engine endpoints (into the engines) or 316 spine endpoints (out of them). The worst setup path into the engines runs from a north request register (req_op) to the enable of the engine's table clock gate. The worst hold path into them carries table write data from a south station to the engine's table word register at SS, and the engine's reset from the spine's reset register at FF. The worst setup path out of them carries resp_valid to a spine register, and the worst hold path resp_rdata.
 
-The spine side uses far less than its 650 ps share of the cycle: the boundary keeps at least 464.0 ps of setup slack at SS in mode func, and at least 70.4 ps of hold slack at FF. ``make flat-timing`` prints these paths in each of its logs and gathers them in build/flat_checks/flat/boundary.txt, and it fails if the timer finds no path between the spine's registers and the engine pins.
+The spine side uses far less than its 650 ps share of the cycle: the boundary keeps at least 464.0 ps of setup slack at SS in mode func, and at least 70.4 ps of hold slack at FF. ``make flat-timing`` prints these paths in each of its logs and gathers them in build/flat_checks_cluster_eco/flat/boundary.txt (build/flat_checks/flat/boundary.txt for release 1.1's top, with ``TOP=cluster``), and it fails if the timer finds no path between the spine's registers and the engine pins.
 
 Hand-off files
 --------------
@@ -339,4 +339,5 @@ Not run or not checked
 - The crossing check searched mode func only and checks structure. Gray coding, pulse widths and data stability are left to the testbench.
 - Capture, with test_mode at 1 and scan_en at 0, is neither timed as a mode of its own nor simulated. No test patterns or fault coverage have been produced, and the shift simulation has no delays.
 - The idle window holds no refresh pass, and the SRAMs are left out of the idle share.
+- STATUS.IDLE's synchronizer can take a clk edge near a pclk edge one pclk period late in silicon. The interface allows for it, but no simulation models it, and the testbench never placed a clk edge on the pclk edge that a read samples.
 - Hold at FF keeps 15.0 ps inside the engine (run E15), 13.7 ps at the top (run C13) and 15.0 ps flat, after the ECO stage that repairs it to 15 ps on extracted wires. The engine's worst hold paths end on scan inputs and on the inputs of the QC1 bank, whose Liberty is typical only.

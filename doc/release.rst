@@ -1,6 +1,31 @@
 Carson-TM release notes
 =======================
 
+Release 1.2
+-----------
+
+RELEASE12_INTRO
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- STATUS bit 1, IDLE, reads 1 when the cluster holds no candidate and no result, so that software can stop clk or reprogram the rates (interface description, Bringing the cluster to rest). It is added as a functional ECO on release 1.1's routed top: 13 cells ported from the patched netlist (the flag, a two-flop synchronizer and the new read mux of bit 1), 21 hold buffers, 2 gates of the old read mux removed, and no start cell moved or resized. Release 1.1's layout reads the bit as 0.
+- The interface description states the outcome of a clk reset in contended traffic: each dropped candidate has updated all three of its nodes or none, and on each engine the candidates that did are the first ones in acceptance order. The clk_reset run checks it with 12 resets in traffic on all four engines. The RTL is unchanged.
+- The must-fail copies of the own checks are written under build/faults, and the tool notes say why the engine's synthesis warns about the assertion-arming registers.
+- ``make handoff`` collects release 1.2 under build/handoff/1.2, and ``make handoff RELEASE=1.1`` collects release 1.1's set.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RELEASE12_TABLE
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM is the kit's abstract: it has no layout, and its timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the IR drops that rest on it, is an estimate.
+- The dependency list never delays an issue under the sender rules. It is kept as the specification's thread-select scheme asks, and three of the engine's seven surviving mutants lie in it.
+- IDLE reports the cluster as it stood two to three pclk periods before the read, so software must wait four pclk cycles after the last acceptance before it trusts a 1.
+
 Release 1.1
 -----------
 
