@@ -126,8 +126,8 @@ Offset  Name             Access  Domain  Fields
 0x000   TICK_SHIFT       RW      clk     [3:0] tick length as a power of two in cycles, 0 to 10. Reset 0
 0x004   REFRESH_PERIOD   RW      clk     [13:0] ticks between refresh passes, minus one. Reset 0x3FFF
 0x008   STATUS           RO      pclk    [0] CLK_RESET: the clk domain is in reset.
-                                        [1] IDLE: the cluster holds no candidate or result
-                                        (release 1.2; release 1.1 reads 0)
+                                         [1] IDLE: the cluster holds no candidate or result
+                                         (release 1.2; release 1.1 reads 0)
 0x010   TABLE_ADDR       RW      pclk    [8:0] index, [18:16] table, [21:20] engine. Reset 0
 0x014   TABLE_DATA_LO    RW      pclk    Word bits 31:0. Reset 0
 0x018   TABLE_DATA_HI    RW      pclk    Word bits 63:32. Reset 0

@@ -37,12 +37,14 @@ Results
 -------
 
 ==========================================  ==================  ==================  ========
-Top, mode func (ps)                         Release 1.1 (C13)   After the ECO (P2)  Limit
+Top, mode func unless named (ps)            Release 1.1 (C13)   After the ECO (P2)  Limit
 ==========================================  ==================  ==================  ========
 Setup slack, SS, sign-off                   +187.3              +187.0              0
-Setup slack, FF, sign-off                   n/a                 +420.4              0
+Setup slack, FF, sign-off                   +420.5              +420.4              0
 Hold slack, FF, sign-off                    +13.7               +13.4               0
-Hold slack, SS, sign-off                    n/a                 +26.0               0
+Hold slack, SS, sign-off                    +26.0               +26.0               0
+Setup slack, mode shift, SS, sign-off       +439.5              +440.9              0
+Hold slack, mode shift, FF, sign-off        +13.7               +13.4               0
 Setup WNS, SS, patch stage extraction       +178.0              +178.0              0
 Hold WNS, FF, patch stage extraction        +15.0               +15.1               0
 Flat setup, func SS                         +44.9               +44.9               0
