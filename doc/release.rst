@@ -4,7 +4,7 @@ Carson-TM release notes
 Release 1.2
 -----------
 
-RELEASE12_INTRO
+Release 1.2 is commit b6938af: release 1.1's cluster with STATUS.IDLE added as a functional ECO on its routed top, as built by one ``make signoff`` in a clean checkout of that commit (runs E16, C14 and P3). The sign-off command gave SIGNOFF PASS at the engine (29 checks), at release 1.1's top (30 checks) and at the top after the ECO (30 checks, the frozen table and the ECO's goals included), every own check passed on the top after the ECO, and ``make release`` on the same build passed the release bars for all three. Release 1.1's databases were rebuilt unchanged. Later commits change only documents.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -17,7 +17,24 @@ Changes since 1.1
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RELEASE12_TABLE
+=============================================  =====================  ==========================================
+Target                                         Limit                  Release 1.2
+=============================================  =====================  ==========================================
+Main clock, engine (SS)                        1176 ps                setup +50.8 ps, hold +15.0 ps at FF
+Main clock, top (SS)                           1176 ps                setup +187.0 ps, hold +13.4 ps at FF
+Flat timing, both levels, both modes           ≥ 0                    setup +44.9 ps, hold +15.1 ps
+Skew over both levels                          100 ps                 55.5 ps at SS
+Idle standard-cell power                       15% of full load       6.54%
+SLVT share                                     25% of cells           3.95%
+Static IR drop, both levels summed             3% per rail            VDD 2.01%, VSS 1.33%
+Latency without contention                     18 cycles              16
+Throughput, ports rotating                     1,000 per 1,000        1,000
+Engine mutants caught                          26 of 30               26 of 30
+Top mutants caught, after the ECO              26 of 30               28 of 30
+ECO cells added, removed; nets rerouted        13 to 50, 2; ≤ 170     34, 2; 99
+=============================================  =====================  ==========================================
+
+The hand-off set of release 1.2 (``make handoff``) holds the same 22 files as release 1.1's, with the top's GDS, LEF, Liberty, netlist, SPEF and SDC taken from the top after the ECO, under build/handoff/1.2. ``make handoff RELEASE=1.1`` builds release 1.1's set under build/handoff/1.1.
 
 Known limits
 ~~~~~~~~~~~~
@@ -25,6 +42,16 @@ Known limits
 - The SRAM is the kit's abstract: it has no layout, and its timing and power views are typical only. SRAM timing at SS and FF rests on a 10% derate, and every SRAM power figure, with the IR drops that rest on it, is an estimate.
 - The dependency list never delays an issue under the sender rules. It is kept as the specification's thread-select scheme asks, and three of the engine's seven surviving mutants lie in it.
 - IDLE reports the cluster as it stood two to three pclk periods before the read, so software must wait four pclk cycles after the last acceptance before it trusts a 1.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran on a sample of windows at each level, as the sign-off command does on dies of this size, and ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
+- No dynamic IR drop, current density, crosstalk or noise analysis was run, and the kit has no antenna rules.
+- Capture mode is neither timed on its own nor simulated, and no test patterns or fault coverage were produced.
+- No mutant of the sign-off command's draw fell in the ECO's new logic. Twelve mutants made by hand, outside the sign-off command, cover it, and each failed the bench.
+- The synchronizer behind IDLE is simulated without the pclk period of uncertainty that the interface allows for in silicon.
+- The retry of both ECO stages on a pin without an access point was never exercised, because no run stopped on it.
 
 Release 1.1
 -----------
