@@ -347,3 +347,36 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0 (162 of 806 windows)
      - 2,062
      - eco_idle.rst
+   * - E16
+     - b6938af
+     - engine, clean checkout, make signoff, release 1.2
+     - full sign-off, PASS; release PASS
+     - +50.8 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,127
+     - closure.rst
+   * - C14
+     - b6938af
+     - cluster (release 1.1's top), clean checkout, make signoff, release 1.2
+     - full sign-off, PASS; release PASS
+     - +187.3 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,059
+     - closure.rst
+   * - P3
+     - b6938af
+     - cluster after the STATUS.IDLE ECO, clean checkout, make signoff, release 1.2
+     - patch stage, full sign-off of the ECO configuration, PASS, own checks; release PASS
+     - +187.0 (sign-off, SS)
+     - 0
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0
+     - 2,062
+     - closure.rst

@@ -119,3 +119,49 @@ The release bars (``make release``, on the same build) gave::
   release: both levels passed the release bars
 
 It took 64 minutes. Nothing is open under the release bars, so signoff/pending is empty.
+
+Release 1.2 clean-checkout run
+------------------------------
+
+Runs E16, C14 and P3 are one ``make signoff`` in a fresh clone of commit b6938af with an empty build folder and an empty HOME, on eight threads. It built the engine and release 1.1's top from the RTL to GDS, ran the sign-off command on both, applied the STATUS.IDLE ECO to the routed top, ran the sign-off command on the ECO's configuration and then the own checks on the top after the ECO. It took 79 minutes: the engine's verdict came at 15 minutes, the top's at 44, the ECO configuration's at 68. The verdict lines::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  signoff: every configuration SIGNOFF PASS and every own check passed
+
+The record check passed for all three (22, 23 and 23 items), and every recorded figure of the engine and of release 1.1's top equals the value recorded from release 1.1's runs. Release 1.1's databases were rebuilt unchanged: a layout-only rebuild of both levels from a fresh clone of commit 3312bd6 on eight threads gave final DEFs equal to this run's byte for byte, and GDS files that differ only in the date records of the library and its structures (compared record by record with those left out). The final DEFs' SHA-256 digests begin 6c546ab10395fc40 (engine), b3f666bb5c54e966 (release 1.1's top) and 68a2b85117298f8b (the top after the ECO).
+
+The patch stage repeated run P1: 10 copied gates, 3 new flops, 14 cuts on release nets and 2 swept gates in the port; 34 cells added (21 of them repair and hold buffers), 2 removed, no start cell moved or resized, 85 nets routed again in two rounds; hold at FF +15.1 ps after the second round. The ECO configuration's frozen and goals items::
+
+  frozen placement pass 0 changes
+  frozen clock_tree pass 0 changes
+  goals cells_added/max pass 34 (at most 50)
+  goals cells_removed/max pass 2 (at most 2)
+  goals nets_rerouted pass 99 (at most 170)
+
+The mutant check caught 26 of 30 and 17 of 20 at the engine, and 28 of 30 and 17 of 20 at the top both before and after the ECO; the top's five survivors (mutants 0, 29, 92, 100 and 107) are those of runs C13 and P2. The own checks on the top after the ECO::
+
+  CHECK PASS                                   floorplan and pin order, engine and top
+  flat_timing: PASS func SS, func FF, shift SS, shift FF
+  check_skew: PASS SS spread 55.5 ps over 26067 sinks, limit 100.0 ps
+  check_skew: PASS FF spread 32.4 ps over 26067 sinks, limit 100.0 ps
+  check_vt_share: PASS flat SLVT 3.95% of 106260 cells, limit 25%
+  check_ir_sum: PASS every rail at most 3% summed over both levels
+  run_scan engine: PASS, 4 chains
+  run_scan cluster: PASS, 20 chains
+  power_share: Idle share 6.54% of the workload's standard-cell power, limit 15%
+  XCHECK PASS
+  check_handoff: PASS 22 files in build/handoff/1.2
+
+Each check's run that must fail failed. Flat timing gave setup +44.9 ps and hold +33.7 ps at SS, and hold +15.1 ps at FF; the paths between the spine and the engines keep at least 464.1 ps of setup slack at SS and 70.4 ps of hold slack at FF. The scan shift passed all 26,181 flops on 20 chains. The summed drop was VDD 2.013% and VSS 1.326%, idle power 1.237 mW against 18.920 mW.
+
+On the same build, ``make handoff RELEASE=1.1`` collected release 1.1's set under build/handoff/1.1 (``check_handoff: PASS 22 files in build/handoff/1.1``, 6 minutes); its top netlist holds no ``idle_flag``, and its engine GDS equals that of release 1.2's set.
+
+The release bars ran on the same build, each configuration as ``make release-NAME`` on four threads as soon as its sign-off report existed, beside the rest of ``make signoff``::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 25, 43 and 44 minutes. Nothing is open under the release bars, so signoff/pending is empty.
