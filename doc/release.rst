@@ -4,7 +4,7 @@ Carson-TM release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit b6938af: release 1.1's cluster with STATUS.IDLE added as a functional ECO on its routed top, as built by one ``make signoff`` in a clean checkout of that commit (runs E16, C14 and P3). The sign-off command gave SIGNOFF PASS at the engine (29 checks), at release 1.1's top (30 checks) and at the top after the ECO (30 checks, the frozen table and the ECO's goals included), every own check passed on the top after the ECO, and ``make release`` on the same build passed the release bars for all three. Release 1.1's databases were rebuilt unchanged. Later commits change only documents.
+Release 1.2 is commit b6938af: release 1.1's cluster with STATUS.IDLE added as a functional ECO on its routed top, as built by one ``make signoff`` in a clean checkout of that commit (runs E16, C14 and P3, 79 minutes on eight threads). The sign-off command gave SIGNOFF PASS at the engine (29 checks), at release 1.1's top (30 checks) and at the top after the ECO (31 checks, the frozen table and the ECO's goals included), every own check passed on the top after the ECO, and ``make release`` on the same build passed the release bars for all three. Release 1.1's databases were rebuilt unchanged: their final DEFs equal those of a layout-only rebuild of commit 3312bd6 byte for byte. Later commits change only documents.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Carson-TM is the hierarchical scheduler and shaper cluster of one traffic direct
 
 Release 1.2 adds STATUS.IDLE, a flag that tells software when the cluster holds no candidate and no result, as a functional ECO on release 1.1's routed top. Release 1.1's RTL and scripts are unchanged: the RTL and bench change is a patch in [eco/](eco), and a scripted make stage ports it into the released top's routed database (the ECO plan, [doc/eco.rst](doc/eco.rst)).
 
-The design is **signed off** at release 1.2. One `make signoff` in a clean checkout of commit b6938af routed the engine and release 1.1's top to GDS, applied the ECO to that top, and the sign-off command gave SIGNOFF PASS at the engine, at the top and at the top after the ECO, with every own check passing on the top after the ECO. `make release` on that build passed the release bars for all three (runs E16, C14 and P3 in [runs/README.rst](runs/README.rst)). Release 1.1's databases were rebuilt unchanged: their record checks passed, and the top's final DEF equals that of the release 1.1 clean-checkout run byte for byte. [signoff/pending](signoff/pending) is empty.
+The design is **signed off** at release 1.2. One `make signoff` in a clean checkout of commit b6938af routed the engine and release 1.1's top to GDS, applied the ECO to that top, and the sign-off command gave SIGNOFF PASS at the engine, at the top and at the top after the ECO, with every own check passing on the top after the ECO. `make release` on that build passed the release bars for all three (runs E16, C14 and P3 in [runs/README.rst](runs/README.rst)). Release 1.1's databases were rebuilt unchanged: their record checks passed with every recorded figure equal to release 1.1's, and the final DEFs of both levels equal those of a layout-only rebuild of commit 3312bd6 byte for byte. [signoff/pending](signoff/pending) is empty.
 
 ## Targets and measured results
 
@@ -37,7 +37,7 @@ Every figure comes from one `make signoff` in a clean checkout of commit b6938af
 | Static IR drop, both levels summed | 3% per rail | VDD 2.01%, VSS 1.33% | `make ir-sum`, P3 |
 | Scan | every flop on a chain, shift at 100 MHz | 26,181 flops on 20 chains, each shifted end to end | `make scan`, P3 |
 | ECO size (goals of the ECO configuration) | 13 to 50 cells added, 2 removed, ≤ 170 nets rerouted | 34 added, 2 removed, 99 nets rerouted, no start cell moved or resized | sign-off, P3 |
-| Sign-off | SIGNOFF PASS at every level | engine PASS (29 checks), top PASS (30), top after the ECO PASS (30) | E16, C14, P3 |
+| Sign-off | SIGNOFF PASS at every level | engine PASS (29 checks), top PASS (30), top after the ECO PASS (31) | E16, C14, P3 |
 | Release bars | SIGNOFF PASS at every level | engine PASS, top PASS, top after the ECO PASS | `make release`, E16, C14, P3 |
 
 ## Using the repository
@@ -50,7 +50,7 @@ The test command, which continuous integration runs, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, applies the ECO patch to a copy (`make eco-src`) and runs the lock, design and bench checks of the ECO's configuration on it (`make eco-bench`), takes the engine and the top through synthesis and global placement with scan stitched, proves the placed engine netlist equal to the RTL, runs the early sign-off on both placed levels, checks the placed levels against the floorplan and scan targets (with a turned bank that must fail), and runs the four-state reset check on the patched RTL, with its STATUS reads (with a run without reset that must fail). It took 17 minutes in a fresh clone with an empty HOME on this machine. The rest of the ECO configuration's checks (coverage, mutants, gate simulation, equivalence, the frozen table, timing, layout and decks) need the routed top, so they run in `make signoff`.
 
-`make signoff` rebuilds every level from the RTL to GDS and runs the sign-off command on the engine and then on release 1.1's top. After detailed routing each level runs a scripted ECO stage that repairs hold to 15 ps at both corners on the extracted wires and routes the changed nets again. `make signoff` then applies the STATUS.IDLE ECO to the routed top (`make eco`: the patched copy, its synthesis, and the patch stage that ports the changed logic into the routed database, places, stitches, repairs and routes it, then finish and views), runs the sign-off command on the ECO's configuration, and runs the project's own checks on the top after the ECO (`make own-checks`: floorplan and engine pin order, flat timing with the boundary paths, skew, SLVT share, the sum of both levels' IR drop, the scan shift through every chain, idle power, the four-state check and the hand-off set, each with a run that must fail). `make release` then runs the sign-off command's release bars on the three configurations, and `make release-NAME` one of them. `make handoff` builds and collects the hand-off views of release 1.2 under build/handoff/1.2, and `make handoff RELEASE=1.1` those of release 1.1 under build/handoff/1.1, as listed in the integration notes. The own checks take the top after the ECO unless you give `TOP=cluster`. `make model` runs the three Murphi protocol models (Debian package rumur). `make dependency-cost` synthesizes the engine again with its dependency list tied off and prints what the list costs. `make clean` empties the build folder. The make variable `CORES` sets the tools' thread count.
+`make signoff` rebuilds every level from the RTL to GDS and runs the sign-off command on the engine and then on release 1.1's top. After detailed routing each level runs a scripted ECO stage that repairs hold to 15 ps at both corners on the extracted wires and routes the changed nets again. `make signoff` then applies the STATUS.IDLE ECO to the routed top (`make eco`: the patched copy, its synthesis, and the patch stage that ports the changed logic into the routed database, places, stitches, repairs and routes it, then finish and views), runs the sign-off command on the ECO's configuration, and runs the project's own checks on the top after the ECO (`make own-checks`: floorplan and engine pin order, flat timing with the boundary paths, skew, SLVT share, the sum of both levels' IR drop, the scan shift through every chain, idle power, the four-state check and the hand-off set, each with a run that must fail). From a clean checkout it took 79 minutes on eight threads on this machine (runs E16, C14 and P3). `make release` then runs the sign-off command's release bars on the three configurations, and `make release-NAME` one of them. `make handoff` builds and collects the hand-off views of release 1.2 under build/handoff/1.2, and `make handoff RELEASE=1.1` those of release 1.1 under build/handoff/1.1, as listed in the integration notes. The own checks take the top after the ECO unless you give `TOP=cluster`. `make model` runs the three Murphi protocol models (Debian package rumur). `make dependency-cost` synthesizes the engine again with its dependency list tied off and prints what the list costs. `make clean` empties the build folder. The make variable `CORES` sets the tools' thread count.
 
 ## Documents
 
