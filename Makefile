@@ -20,7 +20,7 @@ SIGNOFF_LEVELS = engine cluster cluster_eco
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
   own-checks signoff release $(addprefix release-,$(SIGNOFF_LEVELS)) handoff handoff-fails check-floorplan-abstract-fails \
-  dependency-cost eco-src eco-bench eco clean
+  dependency-cost eco-src eco-bench eco images clean
 
 all: place
 
@@ -254,5 +254,26 @@ handoff-fails: handoff
 	grep -q '^check_handoff: FAIL engine/tm_engine_func.sdc needs the sign-off helper' $(HANDOFF_FAULT).log
 	@echo "handoff-fails: the check failed on the missing parasitics, the empty timing view and the unresolved constraints, as it must"
 
+# Pictures in doc/images, from the routed levels of make signoff: the engine,
+# the top after the STATUS.IDLE ECO, and the ECO's new cells in the spine.
+# The highlight needs the layout viewer's window, drawn off screen, which
+# returns no exit status, so its log is read instead.
+IMAGE_LEFS = $(call handoff_setting,$(1),TECH_LEF) $(call handoff_setting,$(1),SC_LEF) $(call handoff_setting,$(1),ADDITIONAL_LEFS)
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
+
+images:
+	$(LEVEL_MAKE) LEVEL=engine final
+	$(LEVEL_MAKE) LEVEL=cluster final
+	$(MAKE) eco
+	LEFS="$(call IMAGE_LEFS,engine)" DEF=build/engine/final.def IMAGE=doc/images/engine_final.png IMAGE_WIDTH=300 \
+	  $(IMAGE_RUN) scripts/readme_image.tcl
+	LEFS="$(call IMAGE_LEFS,cluster_eco)" DEF=build/cluster_eco/final.def IMAGE=doc/images/cluster_final.png IMAGE_WIDTH=400 \
+	  $(IMAGE_RUN) scripts/readme_image.tcl
+	mkdir -p build/images
+	LEFS="$(call IMAGE_LEFS,cluster_eco)" DEF=build/cluster_eco/final.def RELEASE_DEF=build/cluster/final.def \
+	  IMAGE=doc/images/eco_cells.png IMAGE_WIDTH=600 $(IMAGE_RUN) -gui scripts/eco_image.tcl 2>&1 \
+	  | tee build/images/eco_cells.log | grep '^eco_image'
+	grep -q '^eco_image: wrote' build/images/eco_cells.log
+
 clean:
-	rm -rf build/engine build/cluster build/cluster_eco build/eco build/signoff build/faults build/handoff
+	rm -rf build/engine build/cluster build/cluster_eco build/eco build/signoff build/faults build/handoff build/images

@@ -79,7 +79,12 @@ The 34 added cells are the 10 copied gates, the 3 flops and 21 hold buffers. The
           note: placement: frozen.except allows 2 changes
           note: clock_tree: frozen.except allows 3 changes
 
-The flag sits on ``clknet_leaf_6_clk``, beside ``u_timebase.now_tick[1]``, and the two synchronizer stages on ``clknet_leaf_1_pclk``, beside ``u_presetn_sync``. The flag went into scan chain 17 (1,137 to 1,138 flops) and the two stages, in order, into chain 19 (144 to 146 flops), so that the first stage feeds only the second. ``make scan`` on the ECO'd top shifted through all 20 chains (26,181 flops with the engines).
+The flag sits on ``clknet_leaf_6_clk``, whose nearest sink is ``u_timebase.now_tick[1]`` (19.2 µm away), and the two synchronizer stages on ``clknet_leaf_1_pclk``, whose nearest sink is ``u_handshake_pclk.u_ack_sync.stage1`` (32.7 and 8.5 µm away); that leaf also clocks ``u_presetn_sync``. The flag went into scan chain 17 (1,137 to 1,138 flops) and the two stages, in order, into chain 19 (144 to 146 flops), so that the first stage feeds only the second. ``make scan`` on the ECO'd top shifted through all 20 chains (26,181 flops with the engines).
+
+.. figure:: ../doc/images/eco_cells.png
+   :width: 300
+
+   The spine of the top after the ECO (run P3), cells only, with fill and decap hidden. The 34 new cells are highlighted; they lie between 119.8 and 133.0 µm across and 74.0 and 187.7 µm up the die (``make images``).
 
 What failed on the way
 ----------------------

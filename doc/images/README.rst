@@ -1,0 +1,8 @@
+Pictures
+========
+
+Generated files: ``make images`` writes them from the routed levels that ``make signoff`` builds, with ``scripts/readme_image.tcl`` and ``scripts/eco_image.tcl``. The committed ones come from the clean-checkout build of release 1.2 (commit b6938af, runs E16 and P3).
+
+- engine_final.png: the routed engine, without the grid above M4.
+- cluster_final.png: the routed top after the STATUS.IDLE ECO, without the grid above M4.
+- eco_cells.png: the spine of the top after the ECO, cells only, with fill and decap hidden; the 34 cells that the released top does not hold (10 copied gates, 3 flops and 21 repair and hold buffers) are highlighted.
