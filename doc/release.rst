@@ -4,7 +4,7 @@ Carson-TM release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit b6938af: release 1.1's cluster with STATUS.IDLE added as a functional ECO on its routed top, as built by one ``make signoff`` in a clean checkout of that commit (runs E16, C14 and P3, 79 minutes on eight threads). The sign-off command gave SIGNOFF PASS at the engine (29 checks), at release 1.1's top (30 checks) and at the top after the ECO (31 checks, the frozen table and the ECO's goals included), every own check passed on the top after the ECO, and ``make release`` on the same build passed the release bars for all three. Release 1.1's databases were rebuilt unchanged: their final DEFs equal those of a layout-only rebuild of commit 3312bd6 byte for byte. Later commits change only documents.
+Release 1.2 is commit b6938af: release 1.1's cluster with STATUS.IDLE added as a functional ECO on its routed top, as built by one ``make signoff`` in a clean checkout of that commit (runs E16, C14 and P3, 79 minutes on eight threads). The sign-off command gave SIGNOFF PASS at the engine (29 checks), at release 1.1's top (30 checks) and at the top after the ECO (31 checks, the frozen table and the ECO's goals included), every own check passed on the top after the ECO, and ``make release`` on the same build passed the release bars for all three. Release 1.1's databases were rebuilt unchanged: their final DEFs equal those of a layout-only rebuild of commit 3312bd6 byte for byte. Later commits change only documents, the pictures and the ``make images`` target that draws them.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -56,7 +56,7 @@ Not run or not checked
 Release 1.1
 -----------
 
-Release 1.1 is commit 3312bd6: the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of that commit (runs E15 and C13, 88 minutes on eight threads). The sign-off command gave SIGNOFF PASS at the engine (29 checks) and at the top (30 checks), every own check passed, and ``make release`` on the same build passed the release bars at both levels. Later commits change only documents.
+Release 1.1 is commit 3312bd6: the cluster ``tm_cluster`` with its four engine instances, routed to GDS in ASAP7 at 850 MHz, as built by one ``make signoff`` in a clean checkout of that commit (runs E15 and C13, 88 minutes on eight threads). The sign-off command gave SIGNOFF PASS at the engine (29 checks) and at the top (30 checks), every own check passed, and ``make release`` on the same build passed the release bars at both levels. Commits up to 6835a62 change only documents; release 1.2's later commits keep release 1.1's RTL and scripts, so that its databases are rebuilt unchanged (see Release 1.2).
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~

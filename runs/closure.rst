@@ -164,4 +164,8 @@ The release bars ran on the same build, each configuration as ``make release-NAM
   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-They took 25, 43 and 44 minutes. Nothing is open under the release bars, so signoff/pending is empty.
+They took 25, 43 and 44 minutes. Once ``make signoff`` had ended, ``make -j3 release CORES=4`` ran the three again as one target on the same build, with the same verdict lines, in 47 minutes::
+
+  release: every configuration passed the release bars
+
+Nothing is open under the release bars, so signoff/pending is empty.

@@ -6,3 +6,5 @@ Generated files: ``make images`` writes them from the routed levels that ``make 
 - engine_final.png: the routed engine, without the grid above M4.
 - cluster_final.png: the routed top after the STATUS.IDLE ECO, without the grid above M4.
 - eco_cells.png: the spine of the top after the ECO, cells only, with fill and decap hidden; the 34 cells that the released top does not hold (10 copied gates, 3 flops and 21 repair and hold buffers) are highlighted.
+
+The ECO picture's step fails when no cell of the top after the ECO is new against the released top; it was seen to fail so with the top after the ECO given as the released one. The viewer's window returns no exit status, so make reads the step's log for the line that names the written picture.

@@ -64,7 +64,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 
 ## Releases
 
-Release 1.2 is commit b6938af. Its figures are those of the table above, from the clean-checkout run of that commit (runs E16, C14 and P3), on which `make signoff` gave SIGNOFF PASS for all three configurations with every own check passing, and `make release` passed the release bars for all three. Later commits change only documents. The release note is [doc/release.rst](doc/release.rst).
+Release 1.2 is commit b6938af. Its figures are those of the table above, from the clean-checkout run of that commit (runs E16, C14 and P3), on which `make signoff` gave SIGNOFF PASS for all three configurations with every own check passing, and `make release` passed the release bars for all three (47 minutes, as `make -j3 release CORES=4`). Later commits change only documents, the pictures and the `make images` target that draws them. The release note is [doc/release.rst](doc/release.rst).
 
 Release 1.1 is commit 3312bd6 (runs E15 and C13). It was signed off at both levels, and `make release` passed its release bars. Its layout reads STATUS.IDLE as 0. `make handoff RELEASE=1.1` still builds its hand-off set.
 
