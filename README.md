@@ -48,7 +48,7 @@ The test command, which continuous integration runs, is:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, applies the ECO patch to a copy (`make eco-src`) and runs the lock, design and bench checks of the ECO's configuration on it (`make eco-bench`), takes the engine and the top through synthesis and global placement with scan stitched, proves the placed engine netlist equal to the RTL, runs the early sign-off on both placed levels, checks the placed levels against the floorplan and scan targets (with a turned bank that must fail), and runs the four-state reset check on the patched RTL, with its STATUS reads (with a run without reset that must fail). It took 17 minutes in a fresh clone with an empty HOME on this machine. The rest of the ECO configuration's checks (coverage, mutants, gate simulation, equivalence, the frozen table, timing, layout and decks) need the routed top, so they run in `make signoff`.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, applies the ECO patch to a copy (`make eco-src`) and runs the lock, design and bench checks of the ECO's configuration on it (`make eco-bench`), takes the engine and the top through synthesis and global placement with scan stitched, proves the placed engine netlist equal to the RTL, runs the early sign-off on both placed levels, checks the placed levels against the floorplan and scan targets (with a turned bank that must fail), and runs the four-state reset check on the patched RTL, with its STATUS reads (with a run without reset that must fail). In a fresh clone of commit ec883a6 with an empty HOME it took 9 minutes on this machine. The rest of the ECO configuration's checks (coverage, mutants, gate simulation, equivalence, the frozen table, timing, layout and decks) need the routed top, so they run in `make signoff`.
 
 `make signoff` rebuilds every level from the RTL to GDS and runs the sign-off command on the engine and then on release 1.1's top. After detailed routing each level runs a scripted ECO stage that repairs hold to 15 ps at both corners on the extracted wires and routes the changed nets again. `make signoff` then applies the STATUS.IDLE ECO to the routed top (`make eco`: the patched copy, its synthesis, and the patch stage that ports the changed logic into the routed database, places, stitches, repairs and routes it, then finish and views), runs the sign-off command on the ECO's configuration, and runs the project's own checks on the top after the ECO (`make own-checks`: floorplan and engine pin order, flat timing with the boundary paths, skew, SLVT share, the sum of both levels' IR drop, the scan shift through every chain, idle power, the four-state check and the hand-off set, each with a run that must fail). From a clean checkout it took 79 minutes on eight threads on this machine (runs E16, C14 and P3). `make release` then runs the sign-off command's release bars on the three configurations, and `make release-NAME` one of them. `make handoff` builds and collects the hand-off views of release 1.2 under build/handoff/1.2, and `make handoff RELEASE=1.1` those of release 1.1 under build/handoff/1.1, as listed in the integration notes. The own checks take the top after the ECO unless you give `TOP=cluster`. `make model` runs the three Murphi protocol models (Debian package rumur). `make dependency-cost` synthesizes the engine again with its dependency list tied off and prints what the list costs. `make images` redraws the pictures in doc/images from the routed levels. `make clean` empties the build folder. The make variable `CORES` sets the tools' thread count.
 
