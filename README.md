@@ -76,4 +76,4 @@ Closed: the specification and its reviews, RTL at full size with every engine co
 
 Open, none of them a missed target: DRC runs on a sample of windows at each level, as the sign-off command does on dies of this size; the SRAM's views are typical only, so SRAM timing at SS and FF and all SRAM power are estimates; the engine's dependency list never delays an issue under the sender rules and costs 472 cells in each engine, the known cost of the specification's thread-select scheme; no mutant of the sign-off draw fell in the ECO's new logic, which twelve hand-made mutants cover instead; the synchronizer behind STATUS.IDLE is simulated without the one pclk period of uncertainty that the interface allows for in silicon. The integration notes list everything that was not run.
 
-Figures in this file come from commit b6938af.
+Figures in this file come from commit b6938af, except the test command's time, which comes from commit ec883a6.
