@@ -12,16 +12,30 @@ SHELL := /bin/bash
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECK_BUILD := $(CHECK_ROOT)/build
 
-# The top is the released one, or with TOP=cluster_eco the top after the
-# functional ECO, with its patched RTL and tests and folders of its own
+# The top is the released one, with TOP=cluster_eco the top after the
+# functional ECO, or with TOP=cluster_1ghz the 1.0 GHz grade's top, which
+# holds the grade's engine and runs at its period. The last two take the
+# patched RTL and tests, and each has folders of its own.
 TOP ?= cluster
 TOP_SUFFIX := $(if $(filter-out cluster,$(TOP)),_$(TOP))
 ifeq ($(TOP),cluster)
 CHECK_DESIGN ?= $(CHECK_ROOT)/design.json
 CHECK_TESTS ?= $(CHECK_ROOT)/tests
+else ifeq ($(TOP),cluster_1ghz)
+CHECK_DESIGN ?= $(CHECK_ROOT)/designs/cluster_1ghz.json
+CHECK_TESTS ?= $(CHECK_BUILD)/eco/src/tests
 else
 CHECK_DESIGN ?= $(CHECK_ROOT)/eco/design.json
 CHECK_TESTS ?= $(CHECK_BUILD)/eco/src/tests
+endif
+ifeq ($(TOP),cluster_1ghz)
+BLOCK := engine_1ghz
+TOP_SDC := $(CHECK_ROOT)/constraints/cluster_1ghz_func.sdc
+POWER_PERIOD_NS := 1.000
+else
+BLOCK := engine
+TOP_SDC := $(CHECK_ROOT)/constraints/cluster_func.sdc
+POWER_PERIOD_NS :=
 endif
 
 # Routed netlists and their parasitics, or the placed netlists with
@@ -30,15 +44,15 @@ CHECK_STAGE ?= final
 SCAN_BUILD := $(CHECK_BUILD)/scan/$(CHECK_STAGE)$(TOP_SUFFIX)
 POWER_BUILD := $(CHECK_BUILD)/power/$(CHECK_STAGE)$(TOP_SUFFIX)
 ifeq ($(CHECK_STAGE),placed)
-ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/placed.v
+ENGINE_NETLIST ?= $(CHECK_BUILD)/$(BLOCK)/placed.v
 CLUSTER_NETLIST ?= $(CHECK_BUILD)/$(TOP)/placed.v
 ENGINE_SPEF ?=
 CLUSTER_SPEF ?=
 POWER_TREES ?= 0
 else
-ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/orfs/results/asap7/engine/base/6_final.v
+ENGINE_NETLIST ?= $(CHECK_BUILD)/$(BLOCK)/orfs/results/asap7/$(BLOCK)/base/6_final.v
 CLUSTER_NETLIST ?= $(CHECK_BUILD)/$(TOP)/orfs/results/asap7/cluster/base/6_final.v
-ENGINE_SPEF ?= $(CHECK_BUILD)/engine/orfs/results/asap7/engine/base/6_final.spef
+ENGINE_SPEF ?= $(CHECK_BUILD)/$(BLOCK)/orfs/results/asap7/$(BLOCK)/base/6_final.spef
 CLUSTER_SPEF ?= $(CHECK_BUILD)/$(TOP)/orfs/results/asap7/cluster/base/6_final.spef
 POWER_TREES ?= 1
 endif
@@ -73,7 +87,7 @@ SCAN_RUN = SIMULATOR="$(SCAN_SIMULATOR)" CELL_MODELS=$(CELL_MODELS) $(CHECK_ROOT
 POWER_RUN = SIMULATOR="$(POWER_SIMULATOR)" ANALYZER="$(POWER_ANALYZER)" CELL_MODELS=$(CELL_MODELS) \
   ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
   ENGINE_SPEF=$(ENGINE_SPEF) CLUSTER_SPEF=$(CLUSTER_SPEF) POWER_TREES=$(POWER_TREES) \
-  POWER_LIBS="$(CELL_LIBS) $(SRAM_LIB)" POWER_SDC=$(CHECK_ROOT)/constraints/cluster_func.sdc \
+  POWER_LIBS="$(CELL_LIBS) $(SRAM_LIB)" POWER_SDC=$(TOP_SDC) POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
   $(CHECK_ROOT)/tests/power/run_power.sh
 
 scan: scan-engine scan-cluster

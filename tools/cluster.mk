@@ -1,8 +1,12 @@
 # Cluster top: engine views and boxed engines
 
+# The engine level that this top holds: the 850 MHz engine, or the grade's
+# engine for the 1.0 GHz top
+ENGINE_LEVEL ?= engine
+
 # Take the engine flow's own views once it has written them, and until then
 # the throw-away views below
-ENGINE_VIEWS ?= $(if $(wildcard $(ROOT)/build/engine/tm_engine.lef),$(ROOT)/build/engine,$(ROOT)/build/engine_views)
+ENGINE_VIEWS ?= $(if $(wildcard $(ROOT)/build/$(ENGINE_LEVEL)/tm_engine.lef),$(ROOT)/build/$(ENGINE_LEVEL),$(ROOT)/build/$(ENGINE_LEVEL)_views)
 override ENGINE_VIEWS := $(abspath $(ENGINE_VIEWS))
 export ENGINE_VIEWS
 $(info cluster: engine views from $(ENGINE_VIEWS))
@@ -30,24 +34,24 @@ $(NETLIST): $(STAMPS)/engine_views
 # laypnr session of its own, from the engine's constraints without
 # set_driving_cell.
 ENGINE_STAGE ?= 3_place
-ENGINE_RESULTS ?= $(ROOT)/build/engine/orfs/results/asap7/engine/base
-SNAPSHOT := $(ROOT)/build/engine_views
+ENGINE_RESULTS ?= $(ROOT)/build/$(ENGINE_LEVEL)/orfs/results/asap7/$(ENGINE_LEVEL)/base
+SNAPSHOT := $(ROOT)/build/$(ENGINE_LEVEL)_views
 SNAPSHOT_FILES := $(addprefix $(SNAPSHOT)/,tm_engine.lef tm_engine_slow.lib tm_engine_fast.lib)
 ifeq ($(ENGINE_STAGE),3_place)
-ENGINE_DEF ?= $(ROOT)/build/engine/placed.def
+ENGINE_DEF ?= $(ROOT)/build/$(ENGINE_LEVEL)/placed.def
 ENGINE_TREE := 0
 else
 ENGINE_DEF ?= $(ENGINE_RESULTS)/$(ENGINE_STAGE).odb
 ENGINE_TREE := 1
 endif
 ENGINE_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/engine/config.mk WORK_HOME=$(SNAPSHOT)/orfs FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(ROOT)/flow/$(ENGINE_LEVEL)/config.mk WORK_HOME=$(SNAPSHOT)/orfs FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(CORES)
 
 .PHONY: engine-views
 engine-views: $(SNAPSHOT_FILES)
 
-$(SNAPSHOT_FILES) &: $(ENGINE_DEF) $(ROOT)/constraints/engine_func.sdc \
+$(SNAPSHOT_FILES) &: $(ENGINE_DEF) $(ROOT)/constraints/$(ENGINE_LEVEL)_func.sdc \
     $(ROOT)/flow/scripts/cluster_engine_views.tcl
 	@mkdir -p $(SNAPSHOT)
 	@echo "engine-views: from $(ENGINE_DEF)"
@@ -57,7 +61,7 @@ $(SNAPSHOT_FILES) &: $(ENGINE_DEF) $(ROOT)/constraints/engine_func.sdc \
 	else \
 	  cp $(ENGINE_DEF) $(SNAPSHOT)/engine_placed.def; \
 	fi
-	grep -v '^set_driving_cell' $(ROOT)/constraints/engine_func.sdc > $(SNAPSHOT)/engine_views.sdc
+	grep -v '^set_driving_cell' $(ROOT)/constraints/$(ENGINE_LEVEL)_func.sdc > $(SNAPSHOT)/engine_views.sdc
 	for corner in slow fast; do \
 	  $(ENGINE_ORFS) CORNERS=$$corner ENGINE_VIEWS=$(SNAPSHOT) ENGINE_TREE=$(ENGINE_TREE) \
 	    ENGINE_DEF=$(SNAPSHOT)/engine_placed.def ENGINE_VIEW_SDC=$(SNAPSHOT)/engine_views.sdc \

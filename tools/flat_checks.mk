@@ -9,11 +9,15 @@ SHELL := /bin/bash
 
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-# The top is the released one, or with TOP=cluster_eco the top after the
-# functional ECO, whose results go to a folder of their own
+# The top is the released one, with TOP=cluster_eco the top after the
+# functional ECO, or with TOP=cluster_1ghz the 1.0 GHz grade's top with the
+# grade's engine and constraints. The last two have folders of their own.
 TOP ?= cluster
 FLAT_BUILD := $(FLAT_ROOT)/build/flat_checks$(if $(filter-out cluster,$(TOP)),_$(TOP))
-FLAT_ENGINE_BUILD := $(FLAT_ROOT)/build/engine
+FLAT_BLOCK := $(if $(filter cluster_1ghz,$(TOP)),engine_1ghz,engine)
+FLAT_SDC_TOP := $(if $(filter cluster_1ghz,$(TOP)),cluster_1ghz,cluster)
+FLAT_PERIOD := $(if $(filter cluster_1ghz,$(TOP)),1000,1176)
+FLAT_ENGINE_BUILD := $(FLAT_ROOT)/build/$(FLAT_BLOCK)
 FLAT_CLUSTER_BUILD := $(FLAT_ROOT)/build/$(TOP)
 FLAT_CLUSTER_RESULTS := $(FLAT_CLUSTER_BUILD)/orfs/results/asap7/cluster/base
 
@@ -38,7 +42,7 @@ FLAT_ENGINE_SPEF_SS ?= $(FLAT_ENGINE_BUILD)/tm_engine_slow.spef
 FLAT_ENGINE_SPEF_FF ?= $(FLAT_ENGINE_BUILD)/tm_engine_fast.spef
 FLAT_CLUSTER_SPEF_SS ?= $(FLAT_CLUSTER_RESULTS)/6_final.spef
 FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_SPEF_SS)
-FLAT_COMPARE ?= $(FLAT_ROOT)/build/signoff/$(TOP)/report.json $(FLAT_ROOT)/build/signoff/engine/report.json
+FLAT_COMPARE ?= $(FLAT_ROOT)/build/signoff/$(TOP)/report.json $(FLAT_ROOT)/build/signoff/$(FLAT_BLOCK)/report.json
 endif
 
 # Liberty of each corner, as the engine flow lists it, SRAM included
@@ -80,7 +84,7 @@ flat-timing: $(FLAT_INPUTS)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  echo "flat-timing: $(mode) at $(corner), log in $(FLAT_BUILD)/flat/$(mode)_$(corner).log"; \
-	  $(call flat_settings,$(mode),$(corner),$(FLAT_ROOT)/constraints/cluster_$(mode).sdc) \
+	  $(call flat_settings,$(mode),$(corner),$(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_$(mode).sdc) \
 	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/flat_timing.tcl 2>&1 \
 	    | tee $(FLAT_BUILD)/flat/$(mode)_$(corner).log | $(FLAT_SHOW) || status=1;)) \
 	echo "mode corner check direction slack_ps endpoints startpoint endpoint" > $(FLAT_BOUNDARY); \
@@ -97,18 +101,18 @@ skew: $(FLAT_INPUTS)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS), \
 	  echo "skew: $(corner), log in $(FLAT_BUILD)/skew/$(corner).log"; \
-	  $(call flat_settings,func,$(corner),$(FLAT_ROOT)/constraints/cluster_func.sdc) \
+	  $(call flat_settings,func,$(corner),$(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_func.sdc) \
 	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/check_skew.tcl 2>&1 \
 	    | tee $(FLAT_BUILD)/skew/$(corner).log | $(FLAT_SHOW) || status=1;) \
 	exit $$status
 
 # Estimated parasitics of each placed level
 FLAT_ESTIMATE_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
-FLAT_ENGINE_LEF ?= $(firstword $(wildcard $(FLAT_ENGINE_BUILD)/tm_engine.lef) $(FLAT_ROOT)/build/engine_views/tm_engine.lef)
+FLAT_ENGINE_LEF ?= $(firstword $(wildcard $(FLAT_ENGINE_BUILD)/tm_engine.lef) $(FLAT_ROOT)/build/$(FLAT_BLOCK)_views/tm_engine.lef)
 $(FLAT_BUILD)/estimate/tm_engine.spef: $(FLAT_ENGINE_BUILD)/placed.def
 	@mkdir -p $(@D)
 	ESTIMATE_LEFS="$(FLAT_TECH_LEF) $(FLAT_SC_LEF) $(FLAT_ADDITIONAL_LEFS)" ESTIMATE_LIBS="$(FLAT_LIBS_SS)" \
-	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/engine_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
+	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/$(FLAT_BLOCK)_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
 	  $(FLAT_SESSION) $(FLAT_ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^estimate_spef:' $@.log
 
@@ -116,19 +120,19 @@ $(FLAT_BUILD)/estimate/tm_cluster.spef: $(FLAT_CLUSTER_BUILD)/placed.def $(FLAT_
 	@mkdir -p $(@D)
 	ESTIMATE_LEFS="$(FLAT_TECH_LEF) $(filter-out %fakeram_256x64.lef,$(FLAT_SC_LEF) $(FLAT_ADDITIONAL_LEFS)) $(FLAT_ENGINE_LEF)" \
 	ESTIMATE_LIBS="$(filter-out %fakeram_256x64.lib,$(FLAT_LIBS_SS)) $(dir $(FLAT_ENGINE_LEF))tm_engine_slow.lib" \
-	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/cluster_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
+	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
 	  $(FLAT_SESSION) $(FLAT_ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^estimate_spef:' $@.log
 
 # A clock of 600 ps in a copy of the functional constraints must fail setup,
 # and a copy that cuts every path through the engine pins must fail for want
 # of boundary paths
-FLAT_FAULT_SDC := $(FLAT_BUILD)/faults/cluster_func_600.sdc
-FLAT_CUT_SDC := $(FLAT_BUILD)/faults/cluster_func_cut.sdc
+FLAT_FAULT_SDC := $(FLAT_BUILD)/faults/$(FLAT_SDC_TOP)_func_600.sdc
+FLAT_CUT_SDC := $(FLAT_BUILD)/faults/$(FLAT_SDC_TOP)_func_cut.sdc
 flat-timing-fails: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BUILD)/faults
-	sed -e 's/^create_clock -name clk -period 1176 /create_clock -name clk -period 600 /' \
-	  $(FLAT_ROOT)/constraints/cluster_func.sdc > $(FLAT_FAULT_SDC)
+	sed -e 's/^create_clock -name clk -period $(FLAT_PERIOD) /create_clock -name clk -period 600 /' \
+	  $(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_func.sdc > $(FLAT_FAULT_SDC)
 	grep -q -- '-period 600 ' $(FLAT_FAULT_SDC)
 	@echo "flat-timing-fails: func at SS with a 600 ps clock, log in $(FLAT_BUILD)/faults/flat_timing.log"
 	@if $(call flat_settings,func,SS,$(FLAT_FAULT_SDC)) FLAT_REPORTS=$(FLAT_BUILD)/faults FLAT_COMPARE= \
@@ -137,7 +141,7 @@ flat-timing-fails: $(FLAT_INPUTS)
 	@$(FLAT_SHOW) $(FLAT_BUILD)/faults/flat_timing.log | grep -E 'FAIL|WNS'
 	@grep -q '^flat_timing: FAIL setup slack' $(FLAT_BUILD)/faults/flat_timing.log
 	@echo "flat-timing-fails: the check failed on the 600 ps clock, as it must"
-	{ cat $(FLAT_ROOT)/constraints/cluster_func.sdc; \
+	{ cat $(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_func.sdc; \
 	  echo 'set_false_path -through [get_pins -of_objects [get_cells -filter "ref_name == tm_engine" *]]'; } > $(FLAT_CUT_SDC)
 	@echo "flat-timing-fails: func at SS with every path through the engine pins cut, log in $(FLAT_BUILD)/faults/flat_boundary.log"
 	@if $(call flat_settings,func,SS,$(FLAT_CUT_SDC)) FLAT_REPORTS=$(FLAT_BUILD)/faults/cut FLAT_COMPARE= \
@@ -151,7 +155,7 @@ flat-timing-fails: $(FLAT_INPUTS)
 skew-fails: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BUILD)/faults
 	@echo "skew-fails: SS with a limit of 20 ps, log in $(FLAT_BUILD)/faults/check_skew.log"
-	@if SKEW_LIMIT_PS=20 $(call flat_settings,func,SS,$(FLAT_ROOT)/constraints/cluster_func.sdc) \
+	@if SKEW_LIMIT_PS=20 $(call flat_settings,func,SS,$(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_func.sdc) \
 	    $(FLAT_SESSION) $(FLAT_ROOT)/scripts/check_skew.tcl > $(FLAT_BUILD)/faults/check_skew.log 2>&1; then \
 	  echo "skew-fails: FAIL the check passed a limit of 20 ps"; exit 1; fi
 	@grep -E '^check_skew: (FAIL|PASS)' $(FLAT_BUILD)/faults/check_skew.log

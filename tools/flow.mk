@@ -299,9 +299,9 @@ $(BUILD)/final.png: $(FINAL_DEF)
 
 # Floorplan and scan targets of the placed level
 CHECK_DEF ?= $(PLACED_DEF)
-CHECK_ABSTRACT ?= $(if $(filter engine,$(LEVEL)),$(wildcard $(VIEW_NAME).lef))
+CHECK_ABSTRACT ?= $(if $(filter engine engine_1ghz,$(LEVEL)),$(wildcard $(VIEW_NAME).lef))
 check-floorplan: $(PLACED_DEF)
-	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) CHECK_ABSTRACT=$(CHECK_ABSTRACT) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(CONFIG) \
+	CHECK_LEVEL=$(patsubst %_1ghz,%,$(LEVEL)) CHECK_DEF=$(CHECK_DEF) CHECK_ABSTRACT=$(CHECK_ABSTRACT) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(CONFIG) \
 	CHECK_CELL_AREA=$$(awk '/^cell_area_um2/ {print $$2}' $(CONFIG_REPORTS_DIR)/floorplan_area.txt) \
 	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
