@@ -9,14 +9,23 @@ SHELL := /bin/bash
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 
-# Top that the own checks and the hand-off take: the top after the
-# STATUS.IDLE ECO (release 1.2), or with TOP=cluster the released one
-TOP ?= cluster_eco
+# Top that the own checks and the hand-off take: the top of the 1.0 GHz
+# grade (release 1.3), with TOP=cluster_eco the 850 MHz top after the
+# STATUS.IDLE ECO (release 1.2), or with TOP=cluster the released one (1.1)
+TOP ?= cluster_1ghz
 
-# Sign-off configurations that make signoff and make release run
-SIGNOFF_LEVELS = engine cluster cluster_eco
+# The engine level under that top, and the top level whose placed layout
+# the floorplan check reads
+BLOCK = $(if $(filter cluster_1ghz,$(TOP)),engine_1ghz,engine)
+PLACED_TOP = $(if $(filter cluster_1ghz,$(TOP)),cluster_1ghz,cluster)
+
+# Sign-off configurations that make signoff and make release run: the
+# 850 MHz engine, release 1.1's top and release 1.2's top after the ECO, and
+# the 1.0 GHz grade's engine and top
+SIGNOFF_LEVELS = engine cluster cluster_eco engine_1ghz cluster_1ghz
 
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
+  grade-bench engine-1ghz grade-early grade-equiv grade grade-signoff \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
   own-checks signoff release $(addprefix release-,$(SIGNOFF_LEVELS)) handoff handoff-fails check-floorplan-abstract-fails \
@@ -25,7 +34,8 @@ SIGNOFF_LEVELS = engine cluster cluster_eco
 all: place
 
 # Tests run by continuous integration
-test: bench eco-bench place equiv early check-floorplan check-floorplan-fails xcheck xcheck-fails
+test: bench eco-bench place equiv early grade-bench grade-early grade-equiv
+	$(MAKE) check-floorplan check-floorplan-fails xcheck xcheck-fails TOP=cluster_eco
 	@echo "test: all steps passed"
 
 # Function checks of the sign-off command: lock, design, bench and mutants
@@ -69,6 +79,45 @@ eco: eco-src
 	$(LEVEL_MAKE) LEVEL=cluster final
 	$(ECO_MAKE) final final-image power-sources views
 
+# 1.0 GHz grade: the engine closed at 1.0 GHz (engine_1ghz) and the top
+# with four instances of it (cluster_1ghz), both synthesized from the patched
+# copy, so that STATUS.IDLE is built in. Each level has its own settings,
+# constraints, design description and build folder, so that release 1.2's
+# levels do not change.
+ENGINE_1GHZ_MAKE = $(LEVEL_MAKE) LEVEL=engine_1ghz
+CLUSTER_1GHZ_MAKE = $(LEVEL_MAKE) LEVEL=cluster_1ghz
+
+grade-bench: eco-src
+	$(SIGNOFF) run signoff/engine_1ghz.toml --only lock,design,bench --out build/signoff/engine_1ghz.bench
+	$(SIGNOFF) run signoff/cluster_1ghz.toml --only lock,design,bench --out build/signoff/cluster_1ghz.bench
+
+engine-1ghz: eco-src
+	$(ENGINE_1GHZ_MAKE) place def image
+
+grade-early: engine-1ghz
+	$(SIGNOFF) run signoff/engine_1ghz.toml --early build/engine_1ghz/placed.def \
+	  --out build/signoff/engine_1ghz.early
+
+grade-equiv: engine-1ghz
+	$(ENGINE_1GHZ_MAKE) equiv
+
+# Both levels of the grade to GDS and views, without sign-off
+grade: eco-src
+	$(ENGINE_1GHZ_MAKE) final views final-image
+	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views
+
+# Sign-off of the grade's levels and the own checks on its top, as the
+# second half of make signoff runs them
+grade-signoff:
+	failed=""; \
+	{ $(MAKE) eco-src && $(ENGINE_1GHZ_MAKE) final views final-image; } || failed="$$failed engine_1ghz-layout"; \
+	$(SIGNOFF) run signoff/engine_1ghz.toml --out build/signoff/engine_1ghz -j $(CORES) || failed="$$failed engine_1ghz-signoff"; \
+	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views || failed="$$failed cluster_1ghz-layout"; \
+	$(SIGNOFF) run signoff/cluster_1ghz.toml --out build/signoff/cluster_1ghz -j $(CORES) || failed="$$failed cluster_1ghz-signoff"; \
+	$(MAKE) own-checks TOP=cluster_1ghz || failed="$$failed own-checks-1ghz"; \
+	if [ -n "$$failed" ]; then echo "grade-signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "grade-signoff: the grade's own checks passed"
+
 # Levels through synthesis and global placement
 synth:
 	$(LEVEL_MAKE) LEVEL=engine synth
@@ -96,24 +145,25 @@ equiv: engine
 # Floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: place
-	$(LEVEL_MAKE) LEVEL=engine check-floorplan
-	$(LEVEL_MAKE) LEVEL=cluster check-floorplan
+check-floorplan: $(if $(filter cluster_1ghz,$(TOP)),eco-src,place)
+	$(LEVEL_MAKE) LEVEL=$(BLOCK) check-floorplan
+	$(LEVEL_MAKE) LEVEL=$(PLACED_TOP) check-floorplan
 
 # Show the floorplan check failing on a placed engine with one bank turned
-check-floorplan-fails: engine
-	scripts/floorplan_fault.sh build/engine/placed.def build/faults/fault.def
-	if $(LEVEL_MAKE) LEVEL=engine check-floorplan CHECK_DEF=build/faults/fault.def; then \
+check-floorplan-fails: $(if $(filter cluster_1ghz,$(TOP)),engine-1ghz,engine)
+	scripts/floorplan_fault.sh build/$(BLOCK)/placed.def build/faults/fault$(TOP_FAULT).def
+	if $(LEVEL_MAKE) LEVEL=$(BLOCK) check-floorplan CHECK_DEF=build/faults/fault$(TOP_FAULT).def; then \
 	  echo "check-floorplan-fails: FAIL the check passed a turned bank"; exit 1; fi
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
 
 # Show the floorplan check failing on the built engine abstract with clk and
 # rst_n swapped. It needs the engine's views (make handoff or make signoff).
-ABSTRACT_FAULT = build/faults/swapped
+ABSTRACT_FAULT = build/faults/swapped$(TOP_FAULT)
+TOP_FAULT = $(if $(filter cluster_1ghz,$(TOP)),_1ghz)
 
 check-floorplan-abstract-fails:
-	scripts/floorplan_fault.sh --swap-pins build/engine/tm_engine.lef $(ABSTRACT_FAULT).lef clk rst_n
-	if $(LEVEL_MAKE) LEVEL=engine check-floorplan CHECK_ABSTRACT=$(ABSTRACT_FAULT).lef \
+	scripts/floorplan_fault.sh --swap-pins build/$(BLOCK)/tm_engine.lef $(ABSTRACT_FAULT).lef clk rst_n
+	if $(LEVEL_MAKE) LEVEL=$(BLOCK) check-floorplan CHECK_ABSTRACT=$(ABSTRACT_FAULT).lef \
 	    | tee $(ABSTRACT_FAULT).log; then \
 	  echo "check-floorplan-abstract-fails: FAIL the check passed swapped pins"; exit 1; fi
 	grep -q 'FAIL abstract pin order' $(ABSTRACT_FAULT).log
@@ -126,34 +176,34 @@ flat-timing skew flat-timing-fails skew-fails:
 	$(FLAT_MAKE) $@
 
 # SLVT share per level and flat
-VT_SHARE = python3 scripts/check_vt_share.py --block build/engine/final.def --top build/$(TOP)/final.def
+VT_SHARE = python3 scripts/check_vt_share.py --block build/$(BLOCK)/final.def --top build/$(TOP)/final.def
 
 vt-share:
 	$(VT_SHARE)
 
 vt-share-fails:
 	@mkdir -p build/flat_checks
-	if $(VT_SHARE) --limit 1 | tee build/flat_checks/vt_share_fails.log; then \
+	if $(VT_SHARE) --limit 1 | tee build/flat_checks/vt_share_fails$(TOP_FAULT).log; then \
 	  echo "vt-share-fails: FAIL the check passed a limit of 1%"; exit 1; fi
-	grep -q '^check_vt_share: FAIL flat SLVT' build/flat_checks/vt_share_fails.log
+	grep -q '^check_vt_share: FAIL flat SLVT' build/flat_checks/vt_share_fails$(TOP_FAULT).log
 
 # Sum of both levels' static drop per rail, from the two sign-off runs
-IR_SUM = python3 scripts/check_ir_sum.py --block build/signoff/engine/report.json \
+IR_SUM = python3 scripts/check_ir_sum.py --block build/signoff/$(BLOCK)/report.json \
   --top build/signoff/$(TOP)/report.json
 
 ir-sum:
-	$(IR_SUM) --block-layout build/engine/final.def --top-layout build/$(TOP)/final.def
+	$(IR_SUM) --block-layout build/$(BLOCK)/final.def --top-layout build/$(TOP)/final.def
 
 ir-sum-fails:
 	@mkdir -p build/flat_checks
-	if $(IR_SUM) --limit 0.01 | tee build/flat_checks/ir_sum_fails.log; then \
+	if $(IR_SUM) --limit 0.01 | tee build/flat_checks/ir_sum_fails$(TOP_FAULT).log; then \
 	  echo "ir-sum-fails: FAIL the check passed a limit of 0.01%"; exit 1; fi
-	grep -q '^check_ir_sum: FAIL over' build/flat_checks/ir_sum_fails.log
+	grep -q '^check_ir_sum: FAIL over' build/flat_checks/ir_sum_fails$(TOP_FAULT).log
 
 # Scan shift through every chain, and idle power against the workload's
 CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk TOP=$(TOP)
 
-scan scan-fails power power-fails xcheck xcheck-fails: $(if $(filter cluster_eco,$(TOP)),eco-src)
+scan scan-fails power power-fails xcheck xcheck-fails: $(if $(filter cluster_eco cluster_1ghz,$(TOP)),eco-src)
 	$(CHECK_MAKE) $@
 
 # Own checks of the targets that sign-off does not measure
@@ -163,9 +213,10 @@ own-checks:
 	  vt-share-fails ir-sum-fails scan-fails power-fails xcheck-fails handoff-fails
 
 # Every level from the RTL to GDS, the sign-off command at each level, the
-# STATUS.IDLE ECO on the routed top with its own sign-off configuration, and
-# the own checks on the top after the ECO. Outside continuous integration; a
-# failure is the next work.
+# STATUS.IDLE ECO on the routed top with its own sign-off configuration, the
+# own checks on the top after the ECO, and then the 1.0 GHz grade's two
+# levels, their sign-off and the own checks on the grade's top. Outside
+# continuous integration; a failure is the next work.
 signoff:
 	failed=""; \
 	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
@@ -175,6 +226,11 @@ signoff:
 	{ $(MAKE) eco-src && $(ECO_MAKE) final final-image power-sources views; } || failed="$$failed eco-layout"; \
 	$(SIGNOFF) run signoff/cluster_eco.toml --out build/signoff/cluster_eco -j $(CORES) || failed="$$failed eco-signoff"; \
 	$(MAKE) own-checks TOP=cluster_eco || failed="$$failed own-checks"; \
+	$(ENGINE_1GHZ_MAKE) final views final-image || failed="$$failed engine_1ghz-layout"; \
+	$(SIGNOFF) run signoff/engine_1ghz.toml --out build/signoff/engine_1ghz -j $(CORES) || failed="$$failed engine_1ghz-signoff"; \
+	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views || failed="$$failed cluster_1ghz-layout"; \
+	$(SIGNOFF) run signoff/cluster_1ghz.toml --out build/signoff/cluster_1ghz -j $(CORES) || failed="$$failed cluster_1ghz-signoff"; \
+	$(MAKE) own-checks TOP=cluster_1ghz || failed="$$failed own-checks-1ghz"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
 	    build/signoff/$$level/report.json 2>/dev/null || echo missing); \
@@ -194,11 +250,13 @@ $(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
 	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/$*.release -j $(CORES)
 
 # Hand-off views of the engine and the top, built by the same stages as in
-# sign-off and collected under build/handoff/RELEASE: release 1.2 takes the
-# top after the STATUS.IDLE ECO, and RELEASE=1.1 the released top without it.
+# sign-off and collected under build/handoff/RELEASE: release 1.3 takes the
+# 1.0 GHz grade's engine and top, RELEASE=1.2 the 850 MHz engine and the top
+# after the STATUS.IDLE ECO, and RELEASE=1.1 the released top without it.
 # After make signoff it only writes the constraints and collects.
-RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,1.2)
-HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),cluster,cluster_eco)
+RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,$(if $(filter cluster_eco,$(TOP)),1.2,1.3))
+HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),cluster,$(if $(filter 1.2,$(RELEASE)),cluster_eco,cluster_1ghz))
+HANDOFF_BLOCK = $(if $(filter 1.3,$(RELEASE)),engine_1ghz,engine)
 HANDOFF = build/handoff/$(RELEASE)
 HANDOFF_CHECK = python3 scripts/check_handoff.py
 
@@ -221,23 +279,23 @@ handoff_sdc = mkdir -p build/$(1)/standalone; \
 	  HANDOFF_LIBS_fast="$(call handoff_setting,$(1),FAST_LIB_FILES)" \
 	  HANDOFF_SPEF_slow=build/$(1)/tm_$(2)_slow.spef HANDOFF_SPEF_typical=build/$(1)/tm_$(2)_typical.spef \
 	  HANDOFF_SPEF_fast=build/$(1)/tm_$(2)_fast.spef HANDOFF_DEF=build/$(1)/final.def \
-	  HANDOFF_SDC=constraints/$(2)_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(2)_$$mode.sdc \
+	  HANDOFF_SDC=constraints/$(if $(filter %_1ghz,$(1)),$(1),$(2))_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(2)_$$mode.sdc \
 	    $(HANDOFF_SDC) 2>&1 | tee build/$(1)/standalone/$$mode.log | grep -E '^(handoff_sdc|Error)' || exit 1; \
 	done
 
-handoff: $(if $(filter cluster_eco,$(HANDOFF_TOP)),eco-src)
-	$(LEVEL_MAKE) LEVEL=engine final views
-	$(LEVEL_MAKE) LEVEL=cluster final views
+handoff: $(if $(filter cluster_eco cluster_1ghz,$(HANDOFF_TOP)),eco-src)
+	$(LEVEL_MAKE) LEVEL=$(HANDOFF_BLOCK) final views
+	$(if $(filter cluster_1ghz,$(HANDOFF_TOP)),$(CLUSTER_1GHZ_MAKE),$(LEVEL_MAKE) LEVEL=cluster) final views
 	$(if $(filter cluster_eco,$(HANDOFF_TOP)),$(ECO_MAKE) final views)
-	@$(call handoff_sdc,engine,engine)
+	@$(call handoff_sdc,$(HANDOFF_BLOCK),engine)
 	@$(call handoff_sdc,$(HANDOFF_TOP),cluster)
-	$(HANDOFF_CHECK) $(HANDOFF) --collect-from build --top $(HANDOFF_TOP)
+	$(HANDOFF_CHECK) $(HANDOFF) --collect-from build --top $(HANDOFF_TOP) --block $(HANDOFF_BLOCK)
 	@echo "handoff: release $(RELEASE) in $(HANDOFF)"
 
 # Show the hand-off check failing on a linked copy of the set with one
 # parasitics file missing, one timing view empty and one mode's constraints
 # taken from constraints/, where the helper still resolves the reference pin
-HANDOFF_FAULT = build/faults/handoff
+HANDOFF_FAULT = build/faults/handoff$(TOP_FAULT)
 
 handoff-fails: handoff
 	rm -rf $(HANDOFF_FAULT)
@@ -246,7 +304,7 @@ handoff-fails: handoff
 	rm $(HANDOFF_FAULT)/cluster/tm_cluster_typical.spef $(HANDOFF_FAULT)/engine/tm_engine_fast.lib \
 	  $(HANDOFF_FAULT)/engine/tm_engine_func.sdc
 	touch $(HANDOFF_FAULT)/engine/tm_engine_fast.lib
-	cp constraints/engine_func.sdc $(HANDOFF_FAULT)/engine/tm_engine_func.sdc
+	cp constraints/$(HANDOFF_BLOCK)_func.sdc $(HANDOFF_FAULT)/engine/tm_engine_func.sdc
 	if $(HANDOFF_CHECK) $(HANDOFF_FAULT) | tee $(HANDOFF_FAULT).log; then \
 	  echo "handoff-fails: FAIL the check passed an incomplete set"; exit 1; fi
 	grep -q '^check_handoff: FAIL missing cluster/tm_cluster_typical.spef' $(HANDOFF_FAULT).log
@@ -276,4 +334,5 @@ images:
 	grep -q '^eco_image: wrote' build/images/eco_cells.log
 
 clean:
-	rm -rf build/engine build/cluster build/cluster_eco build/eco build/signoff build/faults build/handoff build/images
+	rm -rf build/engine build/cluster build/cluster_eco build/engine_1ghz build/cluster_1ghz build/eco build/signoff \
+	  build/faults build/handoff build/images

@@ -21,8 +21,8 @@ def expected(level):
     return files
 
 
-def source_of(build, level, file, top):
-    folder = build / (top if level == "cluster" else level)
+def source_of(build, level, file, top, block):
+    folder = build / (top if level == "cluster" else block)
     if file.endswith(".gds"):
         return folder / "final.gds"
     if file.endswith(".sdc"):
@@ -108,16 +108,16 @@ def gds_problems(folder):
     return problems
 
 
-def collect(build, folder, top):
+def collect(build, folder, top, block):
     if folder.exists():
         shutil.rmtree(folder)
     for level in LEVELS:
         (folder / level).mkdir(parents=True)
         for file in expected(level):
-            source = source_of(build, level, file, top)
+            source = source_of(build, level, file, top, block)
             if source.is_file():
                 shutil.copyfile(source, folder / level / file)
-        print(f"check_handoff: collected {level} views from {source_of(build, level, '', top)}")
+        print(f"check_handoff: collected {level} views from {source_of(build, level, '', top, block)}")
 
 
 def check(folder):
@@ -151,10 +151,12 @@ def main():
                         help="build folder to copy the views from, emptying the hand-off folder first")
     parser.add_argument("--top", default="cluster",
                         help="folder under the build folder that holds the top's views (default: cluster)")
+    parser.add_argument("--block", default="engine",
+                        help="folder under the build folder that holds the engine's views (default: engine)")
     args = parser.parse_args()
 
     if args.collect_from:
-        collect(args.collect_from, args.folder, args.top)
+        collect(args.collect_from, args.folder, args.top, args.block)
     problems = check(args.folder)
     for problem in problems:
         print(f"check_handoff: FAIL {problem}")

@@ -29,6 +29,9 @@ CLUSTER_SPEF=${CLUSTER_SPEF:-}
 POWER_LIMIT=${POWER_LIMIT:-0.15}
 IDLE_PLUSARGS=${IDLE_PLUSARGS:-}
 WORKLOAD_REPORT=${WORKLOAD_REPORT:-}
+# The clk period of both runs in ns, where it is not the benches' 1.176
+POWER_PERIOD_NS=${POWER_PERIOD_NS:-}
+PERIOD_PLUSARGS=${POWER_PERIOD_NS:++period_ns=$POWER_PERIOD_NS}
 for file in $CELL_MODELS $ENGINE_NETLIST $CLUSTER_NETLIST $POWER_LIBS $POWER_SDC $ENGINE_SPEF $CLUSTER_SPEF \
     rtl/tm_pkg.sv tests/scan/clock_gate_cells.sv tb/models/fakeram_256x64.sv tb/tm_ref_model.sv tb/tb_cluster.sv \
     tests/power/power_idle_tb.sv tests/power/power_capture.sv tests/power/power_report.tcl; do
@@ -106,10 +109,11 @@ if [ -n "$WORKLOAD_REPORT" ]; then
   echo "run_power: workload power from $WORKLOAD_REPORT"
   runs="idle"
 else
-  capture workload tb_cluster "BENCH PASS" load_start_ns load_end_ns +test=workload
+  # shellcheck disable=SC2086
+  capture workload tb_cluster "BENCH PASS" load_start_ns load_end_ns +test=workload $PERIOD_PLUSARGS
 fi
 # shellcheck disable=SC2086
-capture idle power_idle_tb "power_idle_tb: PASS" idle_start_ns idle_end_ns +tick_shift=10 $IDLE_PLUSARGS
+capture idle power_idle_tb "power_idle_tb: PASS" idle_start_ns idle_end_ns +tick_shift=10 $IDLE_PLUSARGS $PERIOD_PLUSARGS
 
 # Compute the power of both runs side by side
 spefs=""

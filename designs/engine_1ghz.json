@@ -1,0 +1,65 @@
+{
+  "top": "tm_engine",
+  "files": [
+    "build/eco/src/rtl/tm_pkg.sv",
+    "build/eco/src/rtl/tm_clock_gate.sv",
+    "build/eco/src/rtl/tm_sram_bank.sv",
+    "build/eco/src/rtl/tm_engine*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_cluster",
+    "files": [
+      "build/eco/src/rtl/tm_sync.sv",
+      "build/eco/src/rtl/tm_spine*.sv",
+      "build/eco/src/rtl/tm_cluster.sv",
+      "build/eco/src/tb/tm_ref_model.sv",
+      "build/eco/src/tb/tb_cluster.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_engine_nw",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=2",
+      "+test=hazards",
+      "+test=hotport",
+      "+test=idle",
+      "+test=clk_reset",
+      "+test=apb_reset",
+      "+test=apb",
+      "+test=refresh",
+      "+test=clk_reset_table",
+      "+test=apb_reset_table",
+      "+test=readback"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/tb/tm_ref_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine_1ghz/config.mk",
+    "sdc": [
+      "constraints/engine_1ghz_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
