@@ -45,13 +45,27 @@ set core_w [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set core_h [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 puts "check_floorplan: $level, die [format %.1f [expr {$die_x1 - $die_x0}]] x [format %.1f [expr {$die_y1 - $die_y0}]] um, core [format %.1f $core_w] x [format %.1f $core_h] um"
 
-# Read flow settings
-proc setting {name} {
-  set handle [open $::env(CHECK_CONFIG)]
+# Read flow settings, from the level's file and then from the file that it
+# includes, as the 1.0 GHz grade's settings take the 850 MHz level's
+proc setting {name {config ""}} {
+  if {$config eq ""} {
+    set config $::env(CHECK_CONFIG)
+  }
+  set handle [open $config]
   set text [read $handle]
   close $handle
+  set included {}
   foreach line [split $text "\n"] {
     if {[regexp "^\\s*export\\s+$name\\s*\[?:\]?=\\s*(\\S+)" $line -> value]} {
+      return $value
+    }
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)} $line -> path]} {
+      lappend included [file join [file dirname $config] $path]
+    }
+  }
+  foreach path $included {
+    set value [setting $name $path]
+    if {$value ne ""} {
       return $value
     }
   }
