@@ -25,7 +25,7 @@ PLACED_TOP = $(if $(filter cluster_1ghz,$(TOP)),cluster_1ghz,cluster)
 SIGNOFF_LEVELS = engine cluster cluster_eco engine_1ghz cluster_1ghz
 
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
-  grade-bench engine-1ghz grade-early grade-equiv grade grade-signoff \
+  grade-bench engine-1ghz grade-early grade-equiv grade signoff-850 signoff-1ghz check-cells \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
   own-checks signoff release $(addprefix release-,$(SIGNOFF_LEVELS)) handoff handoff-fails check-floorplan-abstract-fails \
@@ -60,16 +60,16 @@ ECO_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES) LEVEL=cl
   SHIFT_SDC=$(CURDIR)/constraints/cluster_shift.sdc
 
 # The copy is replaced only when its content changes, so that a sign-off run
-# reading it is never left without its files.
+# reading it is never left without its files. Each call patches a folder of
+# its own, so that the two halves of make signoff can call it side by side.
 eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb tests $(ECO_SRC).new/
-	patch -s -p1 -F0 -N -d $(ECO_SRC).new < eco/idle.patch
-	if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SRC).new; echo "eco-src: patched copy in $(ECO_SRC) is current"; \
+	@mkdir -p $(dir $(ECO_SRC))
+	new=$$(mktemp -d $(ECO_SRC).new.XXXXXX); \
+	cp -r rtl tb tests $$new/ && patch -s -p1 -F0 -N -d $$new < eco/idle.patch || { rm -rf $$new; exit 1; }; \
+	if diff -r -q $$new $(ECO_SRC) > /dev/null 2>&1; then \
+	  rm -rf $$new; echo "eco-src: patched copy in $(ECO_SRC) is current"; \
 	else \
-	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco-src: patched copy in $(ECO_SRC)"; \
+	  rm -rf $(ECO_SRC); mv $$new $(ECO_SRC); echo "eco-src: patched copy in $(ECO_SRC)"; \
 	fi
 
 eco-bench: eco-src
@@ -105,18 +105,6 @@ grade-equiv: engine-1ghz
 grade: eco-src
 	$(ENGINE_1GHZ_MAKE) final views final-image
 	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views
-
-# Sign-off of the grade's levels and the own checks on its top, as the
-# second half of make signoff runs them
-grade-signoff:
-	failed=""; \
-	{ $(MAKE) eco-src && $(ENGINE_1GHZ_MAKE) final views final-image; } || failed="$$failed engine_1ghz-layout"; \
-	$(SIGNOFF) run signoff/engine_1ghz.toml --out build/signoff/engine_1ghz -j $(CORES) || failed="$$failed engine_1ghz-signoff"; \
-	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views || failed="$$failed cluster_1ghz-layout"; \
-	$(SIGNOFF) run signoff/cluster_1ghz.toml --out build/signoff/cluster_1ghz -j $(CORES) || failed="$$failed cluster_1ghz-signoff"; \
-	$(MAKE) own-checks TOP=cluster_1ghz || failed="$$failed own-checks-1ghz"; \
-	if [ -n "$$failed" ]; then echo "grade-signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "grade-signoff: the grade's own checks passed"
 
 # Levels through synthesis and global placement
 synth:
@@ -217,20 +205,12 @@ own-checks:
 # own checks on the top after the ECO, and then the 1.0 GHz grade's two
 # levels, their sign-off and the own checks on the grade's top. Outside
 # continuous integration; a failure is the next work.
-signoff:
-	failed=""; \
-	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
-	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(CORES) || failed="$$failed engine-signoff"; \
-	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
-	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(CORES) || failed="$$failed cluster-signoff"; \
-	{ $(MAKE) eco-src && $(ECO_MAKE) final final-image power-sources views; } || failed="$$failed eco-layout"; \
-	$(SIGNOFF) run signoff/cluster_eco.toml --out build/signoff/cluster_eco -j $(CORES) || failed="$$failed eco-signoff"; \
-	$(MAKE) own-checks TOP=cluster_eco || failed="$$failed own-checks"; \
-	$(ENGINE_1GHZ_MAKE) final views final-image || failed="$$failed engine_1ghz-layout"; \
-	$(SIGNOFF) run signoff/engine_1ghz.toml --out build/signoff/engine_1ghz -j $(CORES) || failed="$$failed engine_1ghz-signoff"; \
-	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views || failed="$$failed cluster_1ghz-layout"; \
-	$(SIGNOFF) run signoff/cluster_1ghz.toml --out build/signoff/cluster_1ghz -j $(CORES) || failed="$$failed cluster_1ghz-signoff"; \
-	$(MAKE) own-checks TOP=cluster_1ghz || failed="$$failed own-checks-1ghz"; \
+signoff: eco-src check-cells
+	@failed=""; \
+	( $(MAKE) signoff-850 2>&1 | sed -u 's/^/[850 MHz] /' ) & first=$$!; \
+	( $(MAKE) signoff-1ghz 2>&1 | sed -u 's/^/[1.0 GHz] /' ) & second=$$!; \
+	wait $$first || failed="$$failed signoff-850"; \
+	wait $$second || failed="$$failed signoff-1ghz"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
 	    build/signoff/$$level/report.json 2>/dev/null || echo missing); \
@@ -239,6 +219,35 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration SIGNOFF PASS and every own check passed"
+
+# The two halves of make signoff, which share only the patched copy and the
+# cell models and run side by side, each line marked with its half: release
+# 1.2's three configurations, and the 1.0 GHz grade's two
+signoff-850:
+	@failed=""; \
+	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
+	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(CORES) || failed="$$failed engine-signoff"; \
+	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
+	$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster -j $(CORES) || failed="$$failed cluster-signoff"; \
+	{ $(MAKE) eco-src && $(ECO_MAKE) final final-image power-sources views; } || failed="$$failed eco-layout"; \
+	$(SIGNOFF) run signoff/cluster_eco.toml --out build/signoff/cluster_eco -j $(CORES) || failed="$$failed eco-signoff"; \
+	$(MAKE) own-checks TOP=cluster_eco || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-850: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff-850: release 1.2's levels built, signed off and checked"
+
+signoff-1ghz:
+	@failed=""; \
+	{ $(MAKE) eco-src && $(ENGINE_1GHZ_MAKE) final views final-image; } || failed="$$failed engine_1ghz-layout"; \
+	$(SIGNOFF) run signoff/engine_1ghz.toml --out build/signoff/engine_1ghz -j $(CORES) || failed="$$failed engine_1ghz-signoff"; \
+	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views || failed="$$failed cluster_1ghz-layout"; \
+	$(SIGNOFF) run signoff/cluster_1ghz.toml --out build/signoff/cluster_1ghz -j $(CORES) || failed="$$failed cluster_1ghz-signoff"; \
+	$(MAKE) own-checks TOP=cluster_1ghz || failed="$$failed own-checks-1ghz"; \
+	if [ -n "$$failed" ]; then echo "signoff-1ghz: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff-1ghz: the grade's levels built, signed off and checked"
+
+# Cell models of the scan and power checks, built once ahead of both halves
+check-cells:
+	$(CHECK_MAKE) $(CURDIR)/build/check_cells/cells.v
 
 # The sign-off command's release bars on the levels that make signoff built:
 # nothing may be open. Each configuration keeps its own report folder, and
