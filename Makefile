@@ -322,7 +322,8 @@ handoff-fails: handoff
 	@echo "handoff-fails: the check failed on the missing parasitics, the empty timing view and the unresolved constraints, as it must"
 
 # Pictures in doc/images, from the routed levels of make signoff: the engine,
-# the top after the STATUS.IDLE ECO, and the ECO's new cells in the spine.
+# the top after the STATUS.IDLE ECO, the ECO's new cells in the spine, and
+# the 1.0 GHz grade's engine and top.
 # The highlight needs the layout viewer's window, drawn off screen, which
 # returns no exit status, so its log is read instead.
 IMAGE_LEFS = $(call handoff_setting,$(1),TECH_LEF) $(call handoff_setting,$(1),SC_LEF) $(call handoff_setting,$(1),ADDITIONAL_LEFS)
@@ -341,6 +342,11 @@ images:
 	  IMAGE=doc/images/eco_cells.png IMAGE_WIDTH=600 $(IMAGE_RUN) -gui scripts/eco_image.tcl 2>&1 \
 	  | tee build/images/eco_cells.log | grep '^eco_image'
 	grep -q '^eco_image: wrote' build/images/eco_cells.log
+	$(MAKE) grade
+	LEFS="$(call IMAGE_LEFS,engine_1ghz)" DEF=build/engine_1ghz/final.def IMAGE=doc/images/engine_1ghz_final.png \
+	  IMAGE_WIDTH=300 $(IMAGE_RUN) scripts/readme_image.tcl
+	LEFS="$(call IMAGE_LEFS,cluster_1ghz)" DEF=build/cluster_1ghz/final.def IMAGE=doc/images/cluster_1ghz_final.png \
+	  IMAGE_WIDTH=400 $(IMAGE_RUN) scripts/readme_image.tcl
 
 clean:
 	rm -rf build/engine build/cluster build/cluster_eco build/engine_1ghz build/cluster_1ghz build/eco build/signoff \
