@@ -1,7 +1,7 @@
 Carson-TM design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2. The plan of the 1.0 GHz grade (release 1.3) was reviewed before any RTL or floorplan change, by a reviewer who had no part in it and was given the requirements, the interface description, the plan with its section 1.0 GHz grade, the integration notes and the worst paths of the grade's first layouts (runs GE1 and GC1), and its findings are V1 to V5. The grade needed no RTL or floorplan change.
 
 Findings
 --------
@@ -205,8 +205,33 @@ Findings
      - minor
      - The patch changes the bench's STATUS checks to compare bit 0 exactly and bit 1 against the rule, and the interface description gives the IDLE bit, marked as added in release 1.2.
      - The ECO configuration's bench runs readback and apb.
+   * - V1
+     - The plan said that the engine's longest input path, about 260 ps at SS, fits in the 365 ps left inside the engine at 1000 ps, which suggests about 100 ps of margin. The sign-off path from now_tick[7] keeps 26 ps, because the capture register's setup (23 ps) and the derate on the insertion between the reference register and the capture register (55 ps, with no shared clock path to credit) come off the 365 ps too. One more hold delay cell of 33 ps on these inputs would make the five worst fail.
+     - minor
+     - The plan derives the room inside the engine with the setup and the unshared derate, and gives the input window of about 26 ps between the SS maximum and the FF minimum (section 1.0 GHz grade, Budgets at 1.0 GHz). No layout change: the ECO after routing fails on any setup miss that its hold repair leaves, so a further delay cell cannot pass unseen.
+     - Sign-off of engine_1ghz (run GE1): every input keeps at least +26.3 ps of setup at SS, and hold at FF is at least +14.9 ps on every endpoint. The ECO stage's own timing after its hold repair (+20.7 ps at SS).
+   * - V2
+     - The plan said that the top's later clock (spine registers near 596 ps at SS, against 502 ps at 850 MHz) costs each path only a derate. The enable of the spine's root clock gate loses the full 293 ps by which the gate's clock pin leads the registers, and cand_valid into it keeps 49.7 ps. A further 51 ps of engine insertion, as much as the 46 ps that the engine gained from 850 MHz to 1.0 GHz, would fail it.
+     - minor
+     - The plan states the cost at the root gate and the slack, and that the engine's insertion is fixed by its views for the release, so a change to the engine that raises it means a new top layout and sign-off (section 1.0 GHz grade, Clock insertion). No change to the tree, because the path meets.
+     - Sign-off of cluster_1ghz (runs GC1 and GC2): worst setup at SS +49.7 ps, cand_valid into u_spine.u_clk_gate.u_icg. Flat timing of the grade's top (make flat-timing TOP=cluster_1ghz).
+   * - V3
+     - The plan gave no figure at 1.0 GHz for the SLVT share or the idle share, and the two limits bind together through leakage. Release 1.2's dynamic power scaled to 1000 ps keeps idle within 15% only while full-load leakage stays below about 2.5 mW, and a mix of 25% SLVT and 35% LVT cells, which the SLVT limit allows, would pass it. The plan also gave SLVT at 850 MHz as near 10% in one section and near 4% in another.
+     - minor
+     - The plan states the joint bound on leakage, that 10% was the plan's aim and 3.95% the measured share at 850 MHz, and gives both shares measured at 1.0 GHz, with the workload and idle benches run at 1000 ps and their windows set in cycles (section 1.0 GHz grade, Idle power and SLVT).
+     - make vt-share and make power with TOP=cluster_1ghz on the routed grade (runs GE1 and GC2): SLVT 3.84% flat, 4.22% in the engine and 0.59% in the top; LVT 15.2% flat; idle 1.417 mW against 22.005 mW at full load, 6.44%; full-load leakage 0.73 mW.
+   * - V4
+     - The plan cited +49.7 ps as the top's worst setup at SS without its path, and the paths given with the plan listed only the sign-off's first path group, the bounded crossings at +354.6 ps, while the flow's own timing showed the candidate link near +45 ps. Either the sign-off did not time the link ports against their 470 ps budget, or the figure could not be traced.
+     - minor
+     - The sign-off's setup report lists every path group. Its clk group holds cand_valid into the spine's root gate at +49.7 ps and cand_data[25] into the input register at +51.5 ps, so the link ports are timed. The plan names the path with the figure.
+     - Sign-off of cluster_1ghz (run GC2), timing report of mode func at SS, path group clk.
+   * - V5
+     - The interface description and the integration notes described only the 850 MHz block. Software that programs the documented rate for 1 Gbit/s would shape at 1.176 Gbit/s on the grade, and a chip tree balanced to release 1.2's cluster would reach the grade's registers 94 ps late at SS and 54 ps late at FF, against the 530 ps output budget and the 0 ps minimum input delay.
+     - minor
+     - The interface gives the grade's clock and says that a tick, and so a rate, scales with it. The integration notes give the grade's budgets, insertion delays, reference registers, rate conversion, boundary timing and views (section The 1.0 GHz grade), and say that the chip's tree is balanced with the grade's views.
+     - make handoff (release 1.3): the hand-off check on the grade's 22 files. The integration figures come from runs GE1 and GC2.
 
 Checked and found sound
 -----------------------
 
-The reviewers also checked these and found them sound: the SRAM area of 5,618 µm² and the 109 × 142 µm core at 54%; bank orientation with pins east by mirroring; 219 engine pins on one edge; spine routing (about 414 south wires against about 875 tracks on M5 and M7 in 24 µm); the field widths of the state, configuration, candidate and result words; the rate range from about 1.6 kbit/s to 27 Gbit/s at TICK_SHIFT 10; the SRAM read path (about 0.45 ns of 1.176 ns); port budgets leaving about 600 ps inside; the engine root-gate enable path; 20 scan chains of at most about 1,250 flops; and the cache depth of 16 against at most 9 entries needed.
+The reviewers also checked these and found them sound: the SRAM area of 5,618 µm² and the 109 × 142 µm core at 54%; bank orientation with pins east by mirroring; 219 engine pins on one edge; spine routing (about 414 south wires against about 875 tracks on M5 and M7 in 24 µm); the field widths of the state, configuration, candidate and result words; the rate range from about 1.6 kbit/s to 27 Gbit/s at TICK_SHIFT 10; the SRAM read path (about 0.45 ns of 1.176 ns); port budgets leaving about 600 ps inside; the engine root-gate enable path; 20 scan chains of at most about 1,250 flops; and the cache depth of 16 against at most 9 entries needed. The reviewer of the 1.0 GHz grade found these sound: the cluster's link budgets (495 ps and 435 ps left inside at 1000 ps) and the scan ports' 400 ps in mode func; the engine boundary arithmetic (1000 − 35 − 550 − 50 = 365 ps) and the minimum delays, which do not follow the period; the boundary of both engine pairs, with the engines' registers within 10 ps of the spine's at SS and 4 ps at FF (run GC1); the crossing and reset bounds of 1000 ps in both modes, whose worst path keeps +354.6 ps; skew over both levels (51.5 ps at SS and 25.6 ps at FF in the top's tree, run GC1); hold after upsizing (+14.9 ps in the engine and +13.9 ps at the top at FF); that no pipeline change is needed, with LAT at 16 against 18; static drop near 2.3% summed; and the grade's limits files.

@@ -11,11 +11,14 @@ Clocks and resets
 ============  =========  ============================================================
 Port          Direction  Use
 ============  =========  ============================================================
-clk           in         Main clock, 850 MHz (1176 ps)
+clk           in         Main clock, 850 MHz (1176 ps), or 1.0 GHz (1000 ps) in the
+                         1.0 GHz grade
 rst_n         in         Reset of the clk domain, active low, asynchronous to clk
 pclk          in         APB clock, 100 MHz, asynchronous to clk
 presetn       in         Reset of the pclk domain, active low, asynchronous to pclk
 ============  =========  ============================================================
+
+The 1.0 GHz grade behaves exactly as described here, cycle for cycle. Only the length of a cycle differs, and with it the length of a tick (2^TICK_SHIFT cycles), so the same rate field gives a rate 1000/850 times as high in bytes per second.
 
 Each reset is synchronized in its own domain by two flops, so its effect starts and ends two rising edges of its clock after the pin changes. The handshake between the domains needs clk to run at least four times as fast as pclk. A low pulse must cover at least one rising edge of its clock to be seen. Node tables in the SRAMs keep their contents through either reset.
 

@@ -262,3 +262,63 @@ Verification
 ------------
 
 A reference model in SystemVerilog computes every result from the same table contents and candidate order. The top testbench checks every result against it, covers each reset alone in mid-traffic and an access in the first cycle after each reset, and runs a sustained workload with port[5:4] rotating over the four engines, which reports the rate and the latency. Two Murphi models check the protocols: the engine's read-modify-write pipeline cycle by cycle, and the messages between spine, engines, reorder buffer and the APB handshake under both resets.
+
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade is the same cluster for a line card that runs clk at 1000 ps at SS, 0.63 V and 100 C. Every other target of the specification stands. Its function is release 1.2's, with STATUS.IDLE synthesized in from the patched RTL, and it has two levels of its own: ``engine_1ghz``, the engine closed at 1000 ps, and ``cluster_1ghz``, the top with four instances of it in the same four orientations. Each has its own constraints, design description, layout settings, build folder and sign-off configuration, so release 1.2's levels build as before from the same checkout.
+
+Outlines, bank and engine placement, the pin order, the channels, the power grid, scan and the clock plan are release 1.2's. The settings file of each grade level takes the 850 MHz level's settings whole. What changes is in the constraints: the period is 1000 ps in mode func, and every bound that follows it (the clk and pclk crossing bounds and the reset bounds, in both modes) is 1000 ps too. Synthesis reads the period from the constraints and builds wider carry networks where the clock asks for them, so the update's sums, which were ripple chains of full adders at 1176 ps, close at 1000 ps without an RTL change (section Closing below).
+
+Budgets at 1.0 GHz
+~~~~~~~~~~~~~~~~~~
+
+The cluster's port budgets are the specification's in ns and do not move: 470 ps of input delay and 530 ps of output delay on the candidate and result links, and 4.0 ns each way on APB. At 1000 ps an input leaves 1000 − 470 − 35 = 495 ps for the wire from the north pins to the input register and its setup, and an output leaves 435 ps for clock-to-output and the wire to the pins. The scan ports of chains 0 to 18 keep 40% of the cycle each way in mode func, which is 400 ps.
+
+The engine's share of the cycle is derived again as at 850 MHz.
+
+=================================  ========  ========
+Item (ps)                          850 MHz   1.0 GHz
+=================================  ========  ========
+Period                             1176      1000
+Setup uncertainty                  35        35
+Allowance for skew between trees   50        50
+Spine share, each way              650       550
+Engine port delay, maximum         700       600
+Left inside the engine, each way   441       365
+Engine port delay, minimum in      −20       −20
+Engine port delay, minimum out     −60       −60
+=================================  ========  ========
+
+The spine's share falls by 100 ps and the engine's by 76 ps. At 850 MHz every path across the boundary kept at least 464 ps of setup slack at SS in flat timing (run C13), so the spine side used under 200 ps of its 650 ps. The 550 ps share still holds a register's clock-to-output, a buffered wire of 150 µm and its setup with wide margin. The minimum delays follow the spine register's clock-to-output and hold time at FF and the skew allowance, not the period, so they stay.
+
+Inside the engine every port is registered, but not all of the 365 ps is left for the path. The capture register's setup (about 23 ps at SS) comes off it. So does the derate on the insertion delay between the register that the port delays count from and the capture register, because the timer shares no clock path with an input delay: about 55 ps at SS in run GE1. The longest input path is the port's buffer followed by the delay cells that the minimum input delay of −20 ps asks for at FF, 261 ps at SS on now_tick[7], which keeps 26 ps (run GE1). An input that ends on a clock gate's enable (req_valid and req_op) has less room again, because the gate's clock pin leads the registers, but no hold cells, and keeps more. Every input therefore has a window of about 26 ps between its SS maximum and its FF minimum, and a further delay cell on an input would close it. The ECO after routing fails on any setup miss that its hold repair leaves, so such a cell cannot pass unseen.
+
+South candidates and their results pass one station register each way, and the stations sit beside the south engines' pins. The south pair is placed MX and R180, so it sees the pin order reversed, but its pins face the spine on the same edge and the stations sit level with them. The wire from a station to an engine pin is therefore no longer than the one from a north request register, and the same 550 ps share serves both pairs. Flat timing checks every path across the boundary of all four engines.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The top balances each engine's clk pin against the spine's registers with the insertion delay of the engine's timing view, as at 850 MHz, and skew over every clk sink of both levels is held to 100 ps, measured flat. The grade's engine reaches its registers later than the 850 MHz engine does, 350 ps after its clk pin at SS and 184 ps at FF on average against 304 and 162 ps (runs GE1 and E15), because the setup repair at 1000 ps leaves more cells and longer wires under its tree. The top's tree therefore reaches the engine pins about 250 ps after the clk pin at SS, and it holds the spine's registers near 596 ps to match, against 502 ps at 850 MHz (run GC1). Between two registers the later clock costs only the derate on the part of the tree that launch and capture do not share. It costs more at the spine's root clock gate, whose clock pin sits near the root while the enable's budget counts from the registers' mean arrival: cand_valid into that enable loses the 293 ps by which the gate's clock leads the registers, and keeps 49.7 ps at SS (run GC1). The engine's insertion is fixed by its views for this release. A change to the engine that raises it comes straight off this slack, so the top is then built and signed off again.
+
+Idle power and SLVT
+~~~~~~~~~~~~~~~~~~~
+
+Full-load power scales with the clock, so the standard cells of the grade draw about 1000/850 of release 1.2's 18.92 mW at full load, plus what the larger engine adds. When the cluster is idle, the root gates stop the trees, and leakage and the ungated tree make up most of what is left. The ungated part scales with the clock as full load does, so the idle share grows only with the leakage that faster cells bring. The two limits bind together through that leakage. With release 1.2's dynamic power scaled to 1000 ps, idle stays within 15% of full load only while full-load leakage at SS stays below about 2.5 mW, and a mix of 25% SLVT and 35% LVT cells, which the SLVT limit alone allows, would reach that. The grade therefore keeps synthesis' price on leaky cells, which gave 3.95% SLVT at 850 MHz against the plan's aim of about 10%, and lets the layout's repairs spend LVT and SLVT only on the paths that need them.
+
+Both shares were measured on the routed grade, with both the workload and the idle bench run at 1000 ps and their windows set by the benches in cycles. SLVT is 3.84% of the cells flat, 4.22% in the engine and 0.59% in the top's own cells, and LVT is 15.2% flat. Full-load leakage is 0.73 mW, and idle standard-cell power is 1.417 mW against 22.005 mW at full load, 6.44% (runs GE1 and GC2).
+
+Hold after upsizing
+~~~~~~~~~~~~~~~~~~~
+
+Setup repair at 1000 ps upsizes cells and moves them to faster flavours, which shortens their short paths at FF too. Hold is repaired after the tree at both corners and again after routing on the extracted wires, to the margins of release 1.2 (8 ps in the engine and 5 ps at the top before routing, 15 ps at both levels after it). The engine kept 14.9 ps and the top 13.9 ps of hold at FF at sign-off (runs GE1 and GC1).
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The grade changes no RTL, so the pipeline, LAT = 16 (limit 18) and the forwarding rules of the engine are release 1.2's. A later change to the pipeline would need its own review and an updated pipeline model first.
+
+Closing
+~~~~~~~
+
+At 1176 ps the engine's worst path ran from ``e6_flags[3]`` through a ripple of 13 full-adder carry cells into the cache, about 1,030 ps of data path (run E16). At 1000 ps synthesis built the same sums with carry-lookahead cells, and the path from ``e6_flags[3]`` into the cache took 844 ps and kept 51 ps (run GE1). The engine's worst paths are now the request ports at +26 ps. At the top the worst setup slack is +49.7 ps at SS, on cand_valid into the enable of the spine's root clock gate, with cand_data[25] into the input register at +51.5 ps (run GC1). The grade's run record gives the paths and figures against release 1.2's.
