@@ -9,6 +9,12 @@ SHELL := /bin/bash
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/flow.mk CORES=$(CORES)
 
+# make -n still runs every recipe line that calls make, and the sign-off
+# recipes run the sign-off command on those lines, so they stop at once in a
+# dry run
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+DRY_RUN_STOP = if [ -n "$(DRY_RUN)" ]; then echo "$@: not run in a dry run, because it would start the sign-off command"; exit 0; fi
+
 # Top that the own checks and the hand-off take: the top of the 1.0 GHz
 # grade (release 1.3), with TOP=cluster_eco the 850 MHz top after the
 # STATUS.IDLE ECO (release 1.2), or with TOP=cluster the released one (1.1)
@@ -206,7 +212,8 @@ own-checks:
 # levels, their sign-off and the own checks on the grade's top. Outside
 # continuous integration; a failure is the next work.
 signoff: eco-src check-cells
-	@failed=""; \
+	@$(DRY_RUN_STOP); \
+	failed=""; \
 	( $(MAKE) signoff-850 2>&1 | sed -u 's/^/[850 MHz] /' ) & first=$$!; \
 	( $(MAKE) signoff-1ghz 2>&1 | sed -u 's/^/[1.0 GHz] /' ) & second=$$!; \
 	wait $$first || failed="$$failed signoff-850"; \
@@ -224,7 +231,8 @@ signoff: eco-src check-cells
 # cell models and run side by side, each line marked with its half: release
 # 1.2's three configurations, and the 1.0 GHz grade's two
 signoff-850:
-	@failed=""; \
+	@$(DRY_RUN_STOP); \
+	failed=""; \
 	$(LEVEL_MAKE) LEVEL=engine final views final-image || failed="$$failed engine-layout"; \
 	$(SIGNOFF) run signoff/engine.toml --out build/signoff/engine -j $(CORES) || failed="$$failed engine-signoff"; \
 	$(LEVEL_MAKE) LEVEL=cluster final final-image power-sources views || failed="$$failed cluster-layout"; \
@@ -236,7 +244,8 @@ signoff-850:
 	echo "signoff-850: release 1.2's levels built, signed off and checked"
 
 signoff-1ghz:
-	@failed=""; \
+	@$(DRY_RUN_STOP); \
+	failed=""; \
 	{ $(MAKE) eco-src && $(ENGINE_1GHZ_MAKE) final views final-image; } || failed="$$failed engine_1ghz-layout"; \
 	$(SIGNOFF) run signoff/engine_1ghz.toml --out build/signoff/engine_1ghz -j $(CORES) || failed="$$failed engine_1ghz-signoff"; \
 	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views || failed="$$failed cluster_1ghz-layout"; \
