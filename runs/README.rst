@@ -380,3 +380,91 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,062
      - closure.rst
+   * - GE1
+     - 6c0d172
+     - engine_1ghz, the 1.0 GHz grade's engine
+     - full sign-off, PASS after the record run
+     - +26.3 (sign-off, SS)
+     - 0
+     - +14.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,273
+     - grade_1ghz.rst
+   * - GC1
+     - 6c0d172, 6 threads
+     - cluster_1ghz, the 1.0 GHz grade's top
+     - full sign-off; failed only record and levels before the record runs
+     - +49.7 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 2,115
+     - grade_1ghz.rst
+   * - GC2
+     - 6c0d172, 8 threads
+     - cluster_1ghz, the 1.0 GHz grade's top, final DEF equal to GC1's
+     - full sign-off, PASS, own checks
+     - +49.7 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 2,115
+     - grade_1ghz.rst
+   * - E17
+     - 6a0f391
+     - engine, clean checkout, make signoff, release 1.3
+     - full sign-off, PASS; release PASS; final DEF equal to E16's
+     - +50.8 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,127
+     - closure.rst
+   * - C15
+     - 6a0f391
+     - cluster (release 1.1's top), clean checkout, make signoff, release 1.3
+     - full sign-off, PASS; release PASS; final DEF equal to C14's
+     - +187.3 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,059
+     - closure.rst
+   * - P4
+     - 6a0f391
+     - cluster after the STATUS.IDLE ECO, clean checkout, make signoff, release 1.3
+     - patch stage, full sign-off of the ECO configuration, PASS, own checks; release PASS; final DEF equal to P3's
+     - +187.0 (sign-off, SS)
+     - 0
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0
+     - 2,062
+     - closure.rst
+   * - GE2
+     - 6a0f391
+     - engine_1ghz, clean checkout, make signoff, release 1.3
+     - full sign-off, PASS; release PASS; final DEF equal to GE1's
+     - +26.3 (sign-off, SS)
+     - 0
+     - +14.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,273
+     - closure.rst
+   * - GC3
+     - 6a0f391
+     - cluster_1ghz, clean checkout, make signoff, release 1.3
+     - full sign-off, PASS, own checks; release PASS; final DEF equal to GC2's
+     - +49.7 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 2,115
+     - closure.rst

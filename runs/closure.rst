@@ -169,3 +169,47 @@ They took 25, 43 and 44 minutes. Once ``make signoff`` had ended, ``make -j3 rel
   release: every configuration passed the release bars
 
 Nothing is open under the release bars, so signoff/pending is empty.
+
+Release 1.3 clean-checkout run
+------------------------------
+
+Runs E17, C15 and P4 (release 1.2's three configurations) and GE2 and GC3 (the 1.0 GHz grade's two) are one ``make signoff`` in a fresh clone of commit 6a0f391 with an empty build folder and an empty HOME, on eight threads in each of its two halves, which ran side by side. It took 90 minutes, against 79 for release 1.2's three alone. The verdicts came at 18 minutes (engine), 20 (grade's engine), 57 (release 1.1's top), 59 (grade's top) and 81 (top after the ECO)::
+
+  [850 MHz] SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [1.0 GHz] SIGNOFF PASS engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [850 MHz] SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  [1.0 GHz] SIGNOFF PASS cluster_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  [850 MHz] SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  signoff: every configuration SIGNOFF PASS and every own check passed
+
+The record check passed for all five (22, 23, 23, 22 and 23 items), and every figure recorded for release 1.2's configurations is unchanged. Release 1.2's layouts were rebuilt unchanged: the final DEFs of the engine, release 1.1's top and the top after the ECO equal those of the clean-checkout run of b6938af (runs E16, C14 and P3) byte for byte, with SHA-256 digests beginning 6c546ab10395fc40, b3f666bb5c54e966 and 68a2b85117298f8b. The grade's final DEFs equal those of runs GE1 and GC2 byte for byte (6bf761083f8d2d62 and 22d71d6cf0a7a358).
+
+The own checks passed on both tops, each with its run that must fail failing. On the top after the ECO they repeated release 1.2's figures exactly. On the grade's top::
+
+  CHECK PASS                                   floorplan and pin order, engine and top
+  flat_timing: PASS func SS, func FF, shift SS, shift FF
+  check_skew: PASS SS spread 54.5 ps over 26067 sinks, limit 100.0 ps
+  check_skew: PASS FF spread 22.6 ps over 26067 sinks, limit 100.0 ps
+  check_vt_share: PASS flat SLVT 3.84% of 112973 cells, limit 25%
+  check_ir_sum: PASS every rail at most 3% summed over both levels
+  run_scan engine: PASS, 4 chains
+  run_scan cluster: PASS, 20 chains
+  power_share: Idle share 6.44% of the workload's standard-cell power, limit 15%
+  XCHECK PASS
+  check_handoff: PASS 22 files in build/handoff/1.3
+
+Flat timing of the grade gave setup +24.8 ps and hold +27.8 ps at SS, and hold +15.0 ps at FF, and the paths between the spine and the engines keep at least 336.9 ps of setup slack at SS and 82.8 ps of hold slack at FF. The summed drop was VDD 2.331% and VSS 1.535%, and idle power 1.417 mW against 22.005 mW, both runs at 1000 ps.
+
+On the same build ``make handoff RELEASE=1.1`` collected release 1.1's set (``check_handoff: PASS 22 files in build/handoff/1.1``), whose top netlist holds no ``idle_flag``. The own checks had collected release 1.2's set under build/handoff/1.2 and release 1.3's under build/handoff/1.3.
+
+The release bars ran on the same build, each configuration as ``make release-NAME`` on four threads as soon as its sign-off report existed, beside the rest of ``make signoff``::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cluster_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 35, 38, 40, 40 and 37 minutes, the last three beside the end of ``make signoff``. Nothing is open under the release bars, so signoff/pending stays empty.
+
+Continuous integration's command, ``.ci/run``, passed on a fresh clone of the same commit with an empty HOME in 13 minutes, while this run was going on beside it.

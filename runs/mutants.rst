@@ -180,3 +180,10 @@ The ECO configuration draws its mutants from the patched RTL and runs them again
   PASS  mutants      2 of 2 items passed, 1832 s
 
 It caught 28 of 30, with one more proved equivalent, and 17 of 20 in control logic. The survivors are draws 0, 29, 92, 100 and 107, the same five that survive at the top of release 1.1, for the reasons above. No draw fell in the new flag, its synchronizer or the STATUS read mux. The bench's IDLE checks were therefore also run against twelve mutants made by hand in copies of the patched RTL, outside the sign-off command, and each one failed the bench: each of the five terms of the flag dropped in turn (link open, clk reset, input register, reorder buffer, output register), the flag made combinational, the flag on the gated clock, a synchronizer of one and of three flops, the synchronizer on the gated pclk, STATUS bits 0 and 1 swapped, and IDLE in bit 2. The clk reset term is caught only by the check of edge r + 2 in the clk_reset_table run.
+
+The 1.0 GHz grade
+-----------------
+
+The grade's configurations draw their mutants from the same RTL, the patched copy, with the same locked bench. The engine_1ghz run caught 26 of 30 and 17 of 20, with the survivors of the 850 MHz engine (draws 1, 13, 14 and 31, and 103, 106 and 111 in control logic), and the cluster_1ghz run 28 of 30 and 17 of 20, with those of the top after the ECO (draws 0, 29, 92, 100 and 107) (runs GE1 and GC2). A faster netlist cannot change what a mutant of the RTL does in simulation, so no survivor is new.
+
+Draw 100, the request bit of the clk side's arrival test stuck at 1, had not been analysed. Its test is ``(state == IDLE) && request_sync && request_seen && ... && fresh``, and ``request_seen`` is ``request_sync`` one cycle later, so the mutant differs only in a cycle in which a request that is fresh, not yet answered, has just been seen to drop. The pclk side holds each request until it sees the answer with the request's sequence bit, so a fresh request drops unanswered only at a pclk reset. The clk side sees presetn through two clk flops, while the pclk side drops the request only after its own reset synchronizer, two pclk edges later. In the cycle of the drop ``presetn_sync`` is therefore already low, or, after a presetn pulse short enough to have ended by then, ``preset_settled`` is still low until the request has been seen low, and the arrival test fails either way. A clk reset clears ``request_seen``. No traffic that the interface allows therefore reaches the difference, and no bench run can catch the draw. This was reasoned from the RTL, not probed on the simulator.
