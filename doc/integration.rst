@@ -289,9 +289,9 @@ The spine side uses far less than its 650 ps share of the cycle: the boundary ke
 Hand-off files
 --------------
 
-``make handoff`` builds the views of the engine and of the top of release 1.2, after the STATUS.IDLE ECO, and collects them under build/handoff/1.2, one folder for each level. ``make handoff RELEASE=1.1`` collects release 1.1's set, with the top before the ECO, under build/handoff/1.1. It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's, then the ECO's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
+``make handoff RELEASE=1.2`` builds the views of the engine and of the top of release 1.2, after the STATUS.IDLE ECO, and collects them under build/handoff/1.2, one folder for each level. ``make handoff RELEASE=1.1`` collects release 1.1's set, with the top before the ECO, under build/handoff/1.1, and ``make handoff`` alone collects release 1.3, the 1.0 GHz grade (section The 1.0 GHz grade). It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's, then the ECO's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
 
-In the table, ``<level>`` is ``engine`` or ``cluster``, and ``<build>`` is the level's build folder: ``engine``, and for the top ``cluster_eco`` in release 1.2 or ``cluster`` in release 1.1, whose flow is ``LEVEL=cluster_eco`` through ``make eco``. Every file lands in build/handoff/<release>/<level>/.
+In the table, ``<level>`` is ``engine`` or ``cluster``, and ``<build>`` is the level's build folder: ``engine``, and for the top ``cluster_eco`` in release 1.2 or ``cluster`` in release 1.1, whose flow is ``LEVEL=cluster_eco`` through ``make eco``. In release 1.3 they are ``engine_1ghz`` and ``cluster_1ghz``. Every file lands in build/handoff/<release>/<level>/.
 
 ===========================  ==========================================================  ====================================
 File                         Built by                                                    Copied from
@@ -322,6 +322,64 @@ top     pclk   ``u_spine.u_apb.apb_prdata[18]``                          174.27 
 The set was last built in runs E15 and C13, where the hand-off check passed on all 22 files.
 
 The top's GDS contains the engine's layout in each of the four instances. The kit's SRAM model has no layout, so the SRAM cells are empty in both GDS files. ``make handoff-fails`` shows the check failing on a copy of the set with one parasitics file removed, one timing view emptied and one mode's constraints still needing the sign-off helper.
+
+The 1.0 GHz grade
+-----------------
+
+Release 1.3 is the same cluster closed with clk at 1000 ps (1.0 GHz) at SS, for a line card that needs the faster clock. Its function is release 1.2's, STATUS.IDLE included, and everything above holds for it except the figures in this section. The die, the engines' places and orientations, and every pin of both levels are release 1.2's: the abstracts of the grade's engine and top have the same size and the same pin shapes, layer for layer, as release 1.2's. The plan, section 1.0 GHz grade, derives the grade's budgets.
+
+=====  ======================  ==============  ===============================================
+Clock  Mode func               Mode shift      Notes
+=====  ======================  ==============  ===============================================
+clk    1000 ps (1.0 GHz)       10 ns           Spine and engines
+pclk   10 ns (100 MHz)         10 ns           APB slave, asynchronous to clk
+=====  ======================  ==============  ===============================================
+
+The cluster's port budgets are unchanged in ns: 470 ps of input delay and 530 ps of output delay on the candidate and result links, and 4.0 ns on APB. The scan ports of chains 0 to 18 have 400 ps each way on clk in mode func. The budgets count from the mean clock arrival at the cluster's port registers, which is 562 ps after the clk pin at SS, 399 ps at TT and 306 ps at FF, and 176 ps, 125 ps and 96 ps after the pclk pin (run GC2). The clk figures are about 90 ps later at SS and 50 ps later at FF than release 1.2's, so a chip's tree balanced against release 1.2's cluster must be balanced again with the grade's views.
+
+A tick is still 2^TICK_SHIFT cycles, so it is shorter. With TICK_SHIFT at 10 a tick lasts 1.024 µs, 1 Gbit/s is 128 bytes per tick and a rate of 524,288, and the largest rate is about 32 Gbit/s.
+
+The engine's budgets in mode func are 600 ps of maximum input and output delay, of which 550 ps is the spine's share and 50 ps the skew allowance between the two levels' trees, leaving 365 ps inside the engine. The minimum delays (−20 ps in, −60 ps out) and the budgets of mode shift are those of release 1.2. The sign-off measured a port skew of 6.2 ps at SS, 5.4 ps at TT and 4.6 ps at FF over the engine's 216 port registers, against a limit of 50 ps (run GE1).
+
+The grade's engine reaches its registers later than release 1.2's, so your tree must reach each engine's clk pin earlier by these delays.
+
+======  ==================================================
+Corner  Insertion delay, clk pin to the mean arrival at
+        the engine's port registers
+======  ==================================================
+SS      350 ps
+TT      244 ps
+FF      184 ps
+======  ==================================================
+
+These are from run GE1. In run GC2 the top's registers were clocked between 572.3 and 605.3 ps after the clk pin at SS, and the engines' registers and banks between 566.3 and 617.8 ps. At FF the figures were 302.0 to 319.8 ps and 301.6 to 327.2 ps.
+
+The table gives the worst flat slack, in ps, across the engine boundary of the grade, as in the section Timing across the engine boundary (runs GE1 and GC2).
+
+=================================  ========  ========  ========  ========
+Path                               func SS   func FF   shift SS  shift FF
+=================================  ========  ========  ========  ========
+Spine to engine, setup             388.1     687.8     9388.1    9687.8
+Spine to engine, hold              184.8     88.1      184.8     88.1
+Engine to spine, setup             336.9     658.1     9336.9    9658.1
+Engine to spine, hold              195.4     82.8      195.4     82.8
+scan_in to engine, setup           99.4      329.7     5499.4    5729.7
+scan_in to engine, hold            155.2     78.2      155.2     78.2
+Engine to scan_out, setup          81.0      333.0     5481.0    5733.0
+Engine to scan_out, hold           227.0     100.5     227.0     100.5
+=================================  ========  ========  ========  ========
+
+The hand-off set of the grade is built with ``make handoff`` (release 1.3, the default), and collected under build/handoff/1.3 with the same 22 files, taken from build/engine_1ghz and build/cluster_1ghz. ``make handoff RELEASE=1.2`` and ``make handoff RELEASE=1.1`` still collect the earlier releases. The standalone constraints name these reference registers (run GE1 for the engine, GC2 for the top):
+
+======  =====  ========================================================  ===============  ===============  ===============
+Level   Clock  Reference register                                        SS (ps)          TT (ps)          FF (ps)
+======  =====  ========================================================  ===============  ===============  ===============
+engine  clk    ``u_cache.g_entry[4].index[0]``                           351.73 (351.66)  244.82 (244.86)  184.56 (184.59)
+top     clk    ``u_spine.g_engine[2].u_request.req_rob[1]``              561.73 (561.76)  399.07 (399.06)  306.22 (306.14)
+top     pclk   ``u_spine.u_apb.table_index[0]``                          175.56 (175.50)  124.96 (124.98)  96.31 (96.36)
+======  =====  ========================================================  ===============  ===============  ===============
+
+The grade's power, drop and idle figures are in the README and in the grade's run record. Both levels' own drops summed stay within 3% per rail (2.331% on VDD and 1.535% on VSS, runs GE1 and GC2), with every SRAM taken at 2.95 mW.
 
 Not run or not checked
 ----------------------

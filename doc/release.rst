@@ -1,6 +1,53 @@
 Carson-TM release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 6a0f391: the 1.0 GHz grade of the cluster, closed with clk at 1000 ps at SS, 0.63 V and 100 C, beside release 1.2, which the same checkout still builds. One ``make signoff`` in a clean checkout of that commit (runs E17, C15 and P4 for release 1.2, GE2 and GC3 for the grade, 90 minutes on eight threads a half) gave SIGNOFF PASS for all five configurations: the engine (29 checks), release 1.1's top (30), the top after the STATUS.IDLE ECO (31), the grade's engine (29) and the grade's top (30). Every own check passed on both tops after the ECO and of the grade, and ``make release`` on the same build passed the release bars for all five. Release 1.2's record checks passed with every recorded figure unchanged, and the final DEFs of its engine, release 1.1's top and the top after the ECO equal those of the clean-checkout build of b6938af byte for byte. Later commits change only documents and run records, the grade's pictures and the ``make images`` target that draws them, and a guard that stops ``make signoff`` in a dry run.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- The 1.0 GHz grade: levels ``engine_1ghz`` and ``cluster_1ghz``, synthesized from the patched RTL, so that STATUS.IDLE is built in rather than ported, with their own constraints, design descriptions, settings and sign-off configurations on the grade's locked limits. Outlines, pins, floorplan, grid, scan and the clock plan are release 1.2's. The constraints set the period to 1000 ps, the engine's port budgets to 600 ps outside the engine (365 ps left inside), the scan ports of the top to 400 ps in mode func, and the crossing and reset bounds to 1000 ps in both modes. No RTL, floorplan or layout setting changed: synthesis at 1000 ps builds the update's sums with carry-lookahead logic where it built ripple chains at 1176 ps (plan, section 1.0 GHz grade, and run record 1.0 GHz grade).
+- ``make signoff`` runs release 1.2's three configurations and the grade's two side by side, and ``make release`` takes all five. ``make handoff`` collects release 1.3 under build/handoff/1.3, and ``RELEASE=1.2`` and ``RELEASE=1.1`` collect the earlier sets.
+- The interface gives the grade's clock and its effect on ticks and rates, and the integration notes give the grade's budgets, insertion delays, reference registers, boundary timing and views.
+- Continuous integration adds the lock, design and bench checks of both grade configurations, the grade's engine through global placement with its early sign-off, and the equivalence of its placed netlist.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =====================  ==========================================
+Target                                         Limit                  Release 1.3, 1.0 GHz grade
+=============================================  =====================  ==========================================
+Main clock, engine (SS)                        1000 ps                setup +26.3 ps, hold +14.9 ps at FF
+Main clock, top (SS)                           1000 ps                setup +49.7 ps, hold +13.9 ps at FF
+Flat timing, both levels, both modes           ≥ 0                    setup +24.8 ps, hold +15.0 ps
+Skew over both levels                          100 ps                 54.5 ps at SS
+Idle standard-cell power, at 1000 ps           15% of full load       6.44%
+SLVT share                                     25% of cells           3.84% flat, 4.22% in the engine
+Static IR drop, both levels summed             3% per rail            VDD 2.33%, VSS 1.54%
+Latency without contention                     18 cycles              16
+Throughput, ports rotating                     1,000 per 1,000        1,000
+Engine mutants caught                          26 of 30               26 of 30
+Top mutants caught                             26 of 30               28 of 30
+=============================================  =====================  ==========================================
+
+The hand-off set of release 1.3 (``make handoff``) holds the same 22 files as release 1.2's, taken from the grade's engine and top, under build/handoff/1.3. The abstracts of both levels have release 1.2's size and pin shapes.
+
+Known limits
+~~~~~~~~~~~~
+
+- The grade's engine inputs keep about 26 ps between their SS maximum and their FF minimum, and cand_valid into the spine's root clock gate keeps 49.7 ps, which a later rise of the engine's insertion delay would take one for one (plan, section 1.0 GHz grade).
+- The SRAM is the kit's abstract, with typical-only views, and the grade takes each SRAM at 2.95 mW, the specification's 2.5 mW scaled with the clock, so its power and drop figures are estimates.
+- The limits of release 1.2 below hold for the grade too.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The items of release 1.2 below, except those of its ECO, hold for the grade.
+- The grade's views were not timed against a chip's clock tree.
+
 Release 1.2
 -----------
 
