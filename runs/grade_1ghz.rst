@@ -8,7 +8,7 @@ Runs GE1 (engine) and GC1 (top) are the first layouts of the grade, from the fil
 The one attempt
 ---------------
 
-The issue's starting point was the engine's worst path at 850 MHz (run E16, SS, after the post-route ECO): ``e6_flags[3]`` through the operand select and a ripple of 13 FAx1 carry cells, an XOR, an AO332x2 that drives 18 loads and an AO222 into ``u_cache.g_entry[15].word[43]``, about 1,030 ps of data with the launch clock about 60 ps later than the capture clock. At 1000 ps that path would miss by about 125 ps. At the top, cand_valid into the enable of the spine's root clock gate kept +187 ps at 1176 ps, which leaves about 11 ps at 1000 ps.
+The starting point was the engine's worst path at 850 MHz (run E16, SS, after the post-route ECO): ``e6_flags[3]`` through the operand select and a ripple of 13 FAx1 carry cells, an XOR, an AO332x2 that drives 18 loads and an AO222 into ``u_cache.g_entry[15].word[43]``, about 1,030 ps of data with the launch clock about 60 ps later than the capture clock. At 1000 ps that path would miss by about 125 ps. At the top, cand_valid into the enable of the spine's root clock gate kept +187 ps at 1176 ps, which leaves about 11 ps at 1000 ps.
 
 Synthesis builds its carry networks for the clock that the constraints give, so the first attempt was the grade's constraints alone, with no other change to synthesis, layout or RTL. At 1000 ps synthesis used 876 full-adder and half-adder cells in the engine against 1,044 at 1176 ps, and built the update's sums with carry-lookahead logic. It gave 21,606 cells against 20,379, and its own estimate of the worst path fell from −65.9 ps at 1176 ps to −80.9 ps at 1000 ps before any repair.
 
