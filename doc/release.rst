@@ -4,7 +4,7 @@ Carson-TM release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit 6a0f391: the 1.0 GHz grade of the cluster, closed with clk at 1000 ps at SS, 0.63 V and 100 C, beside release 1.2, which the same checkout still builds. One ``make signoff`` in a clean checkout of that commit (runs E17, C15 and P4 for release 1.2, GE2 and GC3 for the grade, 90 minutes on eight threads a half) gave SIGNOFF PASS for all five configurations: the engine (29 checks), release 1.1's top (30), the top after the STATUS.IDLE ECO (31), the grade's engine (29) and the grade's top (30). Every own check passed on both tops after the ECO and of the grade, and ``make release`` on the same build passed the release bars for all five. Release 1.2's record checks passed with every recorded figure unchanged, and the final DEFs of its engine, release 1.1's top and the top after the ECO equal those of the clean-checkout build of b6938af byte for byte. Later commits change only documents and run records, the grade's pictures and the ``make images`` target that draws them, and a guard that stops ``make signoff`` in a dry run.
+Release 1.3 is commit 6a0f391: the 1.0 GHz grade of the cluster, closed with clk at 1000 ps at SS, 0.63 V and 100 C, beside release 1.2, which the same checkout still builds. One ``make signoff`` in a clean checkout of that commit (runs E17, C15 and P4 for release 1.2, GE2 and GC3 for the grade, 90 minutes on eight threads a half) gave SIGNOFF PASS for all five configurations: the engine (29 checks), release 1.1's top (30), the top after the STATUS.IDLE ECO (31), the grade's engine (29) and the grade's top (30). Every own check passed on both tops after the ECO and of the grade, and ``make release`` on the same build passed the release bars for all five (50 minutes as ``make -j5 release CORES=3``). Release 1.2's record checks passed with every recorded figure unchanged, and the final DEFs of its engine, release 1.1's top and the top after the ECO equal those of the clean-checkout build of b6938af byte for byte. Later commits change only documents and run records, the grade's pictures and the ``make images`` target that draws them, and a guard that stops ``make signoff`` in a dry run.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~

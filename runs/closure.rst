@@ -210,6 +210,10 @@ The release bars ran on the same build, each configuration as ``make release-NAM
   SIGNOFF PASS cluster_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-They took 35, 38, 40, 40 and 37 minutes, the last three beside the end of ``make signoff``. Nothing is open under the release bars, so signoff/pending stays empty.
+They took 35, 38, 40, 40 and 37 minutes, the last three beside the end of ``make signoff``. Once ``make signoff`` had ended, ``make -j5 release CORES=3`` ran the five again as one target on the same build, with the same verdict lines, in 50 minutes::
+
+  release: every configuration passed the release bars
+
+``make handoff`` then collected release 1.3 again (``check_handoff: PASS 22 files in build/handoff/1.3``). Nothing is open under the release bars, so signoff/pending stays empty.
 
 Continuous integration's command, ``.ci/run``, passed on a fresh clone of the same commit with an empty HOME in 13 minutes, while this run was going on beside it.

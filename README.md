@@ -69,7 +69,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 
 ## Releases
 
-Release 1.3 is commit 6a0f391, the 1.0 GHz grade beside release 1.2. Its figures are those of the table above, from the clean-checkout run of that commit (runs E17, C15, P4, GE2 and GC3), on which `make signoff` gave SIGNOFF PASS for all five configurations with every own check passing on both tops, and `make release` passed the release bars for all five, each as `make release-NAME CORES=4` beside the sign-off run. `make handoff` builds its hand-off set. Later commits change only documents and the run records, the grade's pictures and the `make images` target that draws them, and a guard that stops `make signoff` in a dry run. The release note is [doc/release.rst](doc/release.rst).
+Release 1.3 is commit 6a0f391, the 1.0 GHz grade beside release 1.2. Its figures are those of the table above, from the clean-checkout run of that commit (runs E17, C15, P4, GE2 and GC3), on which `make signoff` gave SIGNOFF PASS for all five configurations with every own check passing on both tops, and `make release` passed the release bars for all five, each as `make release-NAME CORES=4` beside the sign-off run and again as one target (`make -j5 release CORES=3`, 50 minutes). `make handoff` builds its hand-off set. Later commits change only documents and the run records, the grade's pictures and the `make images` target that draws them, and a guard that stops `make signoff` in a dry run. The release note is [doc/release.rst](doc/release.rst).
 
 Release 1.2 is commit b6938af (runs E16, C14 and P3). It was signed off at all three of its configurations, and `make release` passed its release bars. Release 1.3 rebuilds its layouts unchanged, and `make handoff RELEASE=1.2` still builds its hand-off set.
 
