@@ -8,6 +8,22 @@ synth = "build/engine_1ghz/synth/tm_engine.v"
 def = "build/engine_1ghz/final.def"
 gds = "build/engine_1ghz/final.gds"
 
+# Power and area recovery (release 1.4): standard-cell power at most 90% of
+# release 1.3's 1.693 mW and cell area no more than its 4273.15 um2 (run GE2),
+# with the tree's share recorded beside them
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 1.524
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4273.15
+
+[[goal]]
+figure = "tree_power_mw"
+value = "clock_power_mw"
+
 # Modes
 [[mode]]
 name = "func"
