@@ -42,7 +42,7 @@ ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
 FINAL_HOOKS := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 CONFIG_VARS := DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
-  LEVEL_DONT_USE_CELLS REPAIR_DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_SCRIPTS CTS_SKEW_LIMIT \
+  LEVEL_DONT_USE_CELLS REPAIR_DONT_USE_CELLS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_SCRIPTS CTS_SKEW_LIMIT CTS_LEAF_SLEW VT_RECOVERY_MARGIN \
   $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS)
 
 $(BUILD)/config.mk: $(CONFIG) $(ROOT)/tools/flow.mk
@@ -74,8 +74,9 @@ ORFS_REPAIR_RUN = $(ORFS_RUN) $(if $(strip $(CONFIG_REPAIR_DONT_USE_CELLS)),DONT
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # The option replaces the stock arguments, so these are repeated, and the
 # level's clock script gives the cells and clusters.
+# A level may also aim the leaves at a slew of its own (CTS_LEAF_SLEW, ps).
 ifneq ($(strip $(CONFIG_CTS_SKEW_LIMIT)),)
-CTS_LIMIT = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CONFIG_CTS_SKEW_LIMIT)'
+CTS_LIMIT = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CONFIG_CTS_SKEW_LIMIT)$(if $(strip $(CONFIG_CTS_LEAF_SLEW)), -max_slew $(CONFIG_CTS_LEAF_SLEW))'
 endif
 
 .PHONY: synth floorplan place def image equiv check-floorplan clean FORCE \
@@ -109,7 +110,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	$(call note_inputs,place,$(STAMPS)/floorplan $(call hooks,$(PLACE_HOOKS)))
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call note_inputs,cts $(CONFIG_CTS_SKEW_LIMIT) $(CONFIG_REPAIR_DONT_USE_CELLS),$(STAMPS)/place $(call hooks,$(CTS_HOOKS)) \
+	$(call note_inputs,cts $(CONFIG_CTS_SKEW_LIMIT) $(CONFIG_CTS_LEAF_SLEW) $(CONFIG_REPAIR_DONT_USE_CELLS),$(STAMPS)/place $(call hooks,$(CTS_HOOKS)) \
 	  $(call sourced,$(call hooks,$(CTS_HOOKS))))
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
@@ -239,6 +240,20 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
 # The routed database is the timing ECO's, unless the level's own rules
 # name a later stage in ROUTED_SOURCE, which they set after this rule is read
 ROUTED_SOURCE = $(RESULTS)/5_4_eco.odb
+
+# Threshold recovery after the timing ECO, on levels that give a margin in
+# VT_RECOVERY_MARGIN (ps): LVT and SLVT cells whose paths keep it move to
+# RVT. The script fails on a worse setup or hold slack or a broken limit.
+ifneq ($(strip $(CONFIG_VT_RECOVERY_MARGIN)),)
+$(STAMPS)/vt: $(STAMPS)/eco FORCE
+	$(call note_inputs,vt $(CONFIG_VT_RECOVERY_MARGIN),$(STAMPS)/eco $(CONFIG_FLOW_SCRIPTS)/recover_vt.tcl)
+
+$(RESULTS)/5_5_vt.odb: $(STAMPS)/vt $(RESULTS)/5_4_eco.odb
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/recover_vt.tcl RUN_LOG_NAME_STEM=5_5_vt
+	@grep -h "^recover_vt: " $(CONFIG_LOG_DIR)/5_5_vt.log
+ROUTED_SOURCE = $(RESULTS)/5_5_vt.odb
+endif
+
 route: $(RESULTS)/5_route.odb
 .SECONDEXPANSION:
 $(RESULTS)/5_route.odb: $$(ROUTED_SOURCE)
