@@ -1,7 +1,6 @@
 # Scan chains in clock tree order
 
 set block [ord::get_db_block]
-set chains $::env(SCAN_CHAINS)
 
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -62,8 +61,10 @@ proc visit_clock_net {net} {
     visit_clock_net $child
   }
 }
-set clock_port [$block findBTerm $::env(SCAN_CLOCK_PORT)]
-visit_clock_net [$clock_port getNet]
+foreach port $::env(SCAN_CLOCK_PORT) {
+  set clock_port [$block findBTerm $port]
+  visit_clock_net [$clock_port getNet]
+}
 
 # Find the SI pin that a scan output reaches, through any buffers that
 # placement put on the way
@@ -89,10 +90,20 @@ proc next_scan_pin {start} {
   error "scan_reorder: a chain breaks after net [$start getName]"
 }
 
+# Take the chains by number, or the first SCAN_CHAINS of them
+if {[info exists ::env(SCAN_CHAIN_LIST)]} {
+  set chain_list $::env(SCAN_CHAIN_LIST)
+} else {
+  set chain_list {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend chain_list $chain
+  }
+}
+
 # Trace each chain from its scan_in buffer to its scan_out buffer
 set ::scan_buffers {}
 set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
-for {set chain 0} {$chain < $chains} {incr chain} {
+foreach chain $chain_list {
   set head [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
   set tail_pin [[$block findInst scan_out_buffer_$chain] findITerm A]
   set flops {}
