@@ -33,7 +33,7 @@ SIGNOFF_LEVELS = engine cluster cluster_eco engine_1ghz cluster_1ghz
 .PHONY: all test bench early model synth place engine cluster check-floorplan \
   grade-bench engine-1ghz grade-early grade-equiv grade signoff-850 signoff-1ghz check-cells \
   check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
-  vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails xcheck xcheck-fails \
+  vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails power-load-fails xcheck xcheck-fails \
   own-checks signoff release $(addprefix release-,$(SIGNOFF_LEVELS)) handoff handoff-fails check-floorplan-abstract-fails \
   dependency-cost eco-src eco-bench eco images clean
 
@@ -197,14 +197,14 @@ ir-sum-fails:
 # Scan shift through every chain, and idle power against the workload's
 CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk TOP=$(TOP)
 
-scan scan-fails power power-fails xcheck xcheck-fails: $(if $(filter cluster_eco cluster_1ghz,$(TOP)),eco-src)
+scan scan-fails power power-fails power-load-fails xcheck xcheck-fails: $(if $(filter cluster_eco cluster_1ghz,$(TOP)),eco-src)
 	$(CHECK_MAKE) $@
 
 # Own checks of the targets that sign-off does not measure
 own-checks:
 	$(MAKE) -k check-floorplan flat-timing skew vt-share ir-sum scan power xcheck handoff \
 	  check-floorplan-fails check-floorplan-abstract-fails flat-timing-fails skew-fails \
-	  vt-share-fails ir-sum-fails scan-fails power-fails xcheck-fails handoff-fails
+	  vt-share-fails ir-sum-fails scan-fails power-fails power-load-fails xcheck-fails handoff-fails
 
 # Every level from the RTL to GDS, the sign-off command at each level, the
 # STATUS.IDLE ECO on the routed top with its own sign-off configuration, the

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--workload", required=True, help="power report of the workload")
     parser.add_argument("--idle", required=True, help="power report of the idle run")
     parser.add_argument("--limit", type=float, required=True, help="largest idle share, such as 0.15")
+    parser.add_argument("--most-workload", type=float, help="largest workload standard-cell power in mW")
     parser.add_argument("--least-annotated", type=float, default=0.95)
     parser.add_argument("--summary", help="file for the table")
     options = parser.parse_args()
@@ -98,6 +99,8 @@ def main():
     for label, value in rows:
         lines.append(f"{label:<24}{value(runs['workload']):>12.4f}{value(runs['idle']):>12.4f}")
     lines.append(f"Idle share {100 * share:.2f}% of the workload's standard-cell power, limit {100 * options.limit:.0f}%")
+    if options.most_workload is not None:
+        lines.append(f"Workload standard-cell power {workload:.3f} mW, limit {options.most_workload:.3f} mW")
     for line in lines:
         print(f"power_share: {line}")
     if options.summary:
@@ -105,8 +108,11 @@ def main():
             handle.write("\n".join(lines) + "\n")
 
     print(f"FIGURE idle_power_share_pct {100 * share:.2f}")
+    print(f"FIGURE workload_cell_power_mw {workload:.3f}")
     if share > options.limit:
         fail(f"idle standard-cell power is {100 * share:.2f}% of the workload's, over {100 * options.limit:.0f}%")
+    if options.most_workload is not None and workload > options.most_workload:
+        fail(f"workload standard-cell power is {workload:.3f} mW, over {options.most_workload:.3f} mW")
     print("power_share: PASS")
 
 

@@ -27,6 +27,8 @@ done
 ENGINE_SPEF=${ENGINE_SPEF:-}
 CLUSTER_SPEF=${CLUSTER_SPEF:-}
 POWER_LIMIT=${POWER_LIMIT:-0.15}
+# Largest workload standard-cell power in mW, where a grade sets one
+POWER_WORKLOAD_MOST=${POWER_WORKLOAD_MOST:-}
 IDLE_PLUSARGS=${IDLE_PLUSARGS:-}
 WORKLOAD_REPORT=${WORKLOAD_REPORT:-}
 # The clk period of both runs in ns, where it is not the benches' 1.176
@@ -138,7 +140,8 @@ done
 
 # Judge the idle share
 python3 scripts/power_share.py --workload "$work/workload.power" --idle "$work/idle.power" \
-  --limit "$POWER_LIMIT" --summary "$work/summary.txt" | tee "$work/share.log"
+  --limit "$POWER_LIMIT" ${POWER_WORKLOAD_MOST:+--most-workload "$POWER_WORKLOAD_MOST"} \
+  --summary "$work/summary.txt" | tee "$work/share.log"
 status=${PIPESTATUS[0]}
 
 if [ $expect_fail -eq 1 ]; then
