@@ -32,10 +32,12 @@ ifeq ($(TOP),cluster_1ghz)
 BLOCK := engine_1ghz
 TOP_SDC := $(CHECK_ROOT)/constraints/cluster_1ghz_func.sdc
 POWER_PERIOD_NS := 1.000
+POWER_WORKLOAD_MOST := 19.80
 else
 BLOCK := engine
 TOP_SDC := $(CHECK_ROOT)/constraints/cluster_func.sdc
 POWER_PERIOD_NS :=
+POWER_WORKLOAD_MOST :=
 endif
 
 # Routed netlists and their parasitics, or the placed netlists with
@@ -57,7 +59,7 @@ CLUSTER_SPEF ?= $(CHECK_BUILD)/$(TOP)/orfs/results/asap7/cluster/base/6_final.sp
 POWER_TREES ?= 1
 endif
 
-.PHONY: checks scan scan-engine scan-cluster scan-fails power power-fails
+.PHONY: checks scan scan-engine scan-cluster scan-fails power power-fails power-load-fails
 
 checks: scan scan-fails power power-fails
 
@@ -88,6 +90,7 @@ POWER_RUN = SIMULATOR="$(POWER_SIMULATOR)" ANALYZER="$(POWER_ANALYZER)" CELL_MOD
   ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
   ENGINE_SPEF=$(ENGINE_SPEF) CLUSTER_SPEF=$(CLUSTER_SPEF) POWER_TREES=$(POWER_TREES) \
   POWER_LIBS="$(CELL_LIBS) $(SRAM_LIB)" POWER_SDC=$(TOP_SDC) POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
+  POWER_WORKLOAD_MOST=$(POWER_WORKLOAD_MOST) \
   $(CHECK_ROOT)/tests/power/run_power.sh
 
 scan: scan-engine scan-cluster
@@ -115,6 +118,19 @@ power: $(CELL_MODELS)
 power-fails: $(CELL_MODELS) $(POWER_BUILD)/share/workload.power
 	IDLE_PLUSARGS=+gates_open WORKLOAD_REPORT=$(POWER_BUILD)/share/workload.power \
 	  $(POWER_RUN) --expect-fail $(POWER_BUILD)/gates_open
+
+# The same two reports against a full-load bound a tenth under their
+# workload power must fail
+power-load-fails: $(POWER_BUILD)/share/workload.power
+	most=$$(awk '$$1 == "FIGURE" && $$2 == "workload_cell_power_mw" {printf "%.3f", $$3 * 0.9}' $(POWER_BUILD)/share/share.log); \
+	[ -n "$$most" ] || { echo "power-load-fails: FAIL no workload power in $(POWER_BUILD)/share/share.log"; exit 1; }; \
+	if python3 $(CHECK_ROOT)/scripts/power_share.py --workload $(POWER_BUILD)/share/workload.power \
+	    --idle $(POWER_BUILD)/share/idle.power --limit 0.15 --most-workload $$most > $(POWER_BUILD)/load_fails.log 2>&1; then \
+	  echo "power-load-fails: FAIL a bound of $$most mW passed"; exit 1; \
+	fi; \
+	grep -q "^power_share: FAIL workload standard-cell power" $(POWER_BUILD)/load_fails.log \
+	  || { echo "power-load-fails: FAIL the check stopped before it judged the full load"; exit 1; }; \
+	echo "power-load-fails: a bound of $$most mW failed, as it must"
 
 $(POWER_BUILD)/share/workload.power:
 	@echo "checks: FAIL run 'power' first, for the workload's power"; exit 1
