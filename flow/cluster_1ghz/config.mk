@@ -20,6 +20,7 @@ export REPAIR_DONT_USE_CELLS = $(filter-out *xp*_ASAP7*,$(LEVEL_DONT_USE_CELLS))
   NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2*xp*_ASAP7* \
   XOR2*xp*_ASAP7* HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
 
-# Move LVT and SLVT cells back to RVT on the routed level where their paths
-# keep 20 ps of setup slack
-export VT_RECOVERY_MARGIN = 20
+# Build the spine's trees from BUFx4 and BUFx8 below the root buffer. With
+# BUFx12f the builder reached the engine pins earlier and drew a third more
+# power in the tree.
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R

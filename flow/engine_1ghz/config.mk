@@ -13,6 +13,10 @@ export CTS_LEAF_SLEW = 60
 export CTS_CLUSTER_SIZE = 64
 export CTS_CLUSTER_DIAMETER = 40
 
-# Move LVT and SLVT cells back to RVT on the routed level where their paths
-# keep 20 ps of setup slack
+# Build the tree from BUFx4 and BUFx8 below its root: BUFx12f and BUFx6f
+# drew more internal power for the same leaves
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+
+# Move LVT and SLVT cells to RVT, or SLVT to LVT, on the routed level where
+# their paths keep 20 ps of setup slack
 export VT_RECOVERY_MARGIN = 20

@@ -66,32 +66,42 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base vt]} {
     continue
   }
-  set twin [$db findMaster ${base}_ASAP7_75t_R]
-  if {$twin eq "NULL"} {
+  # RVT first, and LVT for an SLVT cell that RVT would slow too much
+  set twins {}
+  foreach step [expr {$vt eq "SL" ? {R L} : {R}}] {
+    set twin [$db findMaster ${base}_ASAP7_75t_$step]
+    if {$twin ne "NULL"} {
+      lappend twins $twin
+    }
+  }
+  if {$twins eq {}} {
     continue
   }
   set slack [worst_setup $inst]
   if {$slack eq {} || $slack < $margin} {
     continue
   }
-  lappend candidates [list $slack $inst $twin [$inst getMaster]]
+  lappend candidates [list $slack $inst $twins [$inst getMaster]]
 }
 puts "recover_vt: [llength $candidates] cells keep $margin ps or more"
 
-# Move each to RVT, and back where its paths then fall under the margin.
-# The twins share the footprint and pins, so no wire changes.
+# Move each to a slower threshold, and back where its paths then fall under
+# the margin. The twins share the footprint and pins, so no wire changes.
 set moved [dict create]
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate slack inst twin master
+  lassign $candidate slack inst twins master
   set drivers [drivers_setup $inst]
-  $inst swapMaster $twin
-  set after [worst_setup $inst]
-  set drivers_after [drivers_setup $inst]
-  if {$after eq {} || $after < $margin || \
-      ($drivers ne {} && $drivers_after < min($drivers, $margin))} {
-    $inst swapMaster $master
-  } else {
-    dict set moved [$inst getName] $master
+  foreach twin $twins {
+    $inst swapMaster $twin
+    set after [worst_setup $inst]
+    set drivers_after [drivers_setup $inst]
+    if {$after eq {} || $after < $margin || \
+        ($drivers ne {} && $drivers_after < min($drivers, $margin))} {
+      $inst swapMaster $master
+    } else {
+      dict set moved [$inst getName] $master
+      break
+    }
   }
 }
 
@@ -106,13 +116,23 @@ for {set round 0} {$round < 50} {incr round} {
   set undone 0
   foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max $floor] {
     foreach point [get_property $path points] {
-      if {[catch {get_full_name [get_property [get_property $point pin] instance]} name]} {
-        continue
+      set pin [get_property $point pin]
+      set names {}
+      if {![catch {get_full_name [get_property $pin instance]} name]} {
+        lappend names $name
       }
-      if {[dict exists $moved $name]} {
-        [$block findInst $name] swapMaster [dict get $moved $name]
-        dict unset moved $name
-        incr undone
+      # Cells beside the path load its nets
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          lappend names [get_full_name [get_property $load instance]]
+        }
+      }
+      foreach name $names {
+        if {[dict exists $moved $name]} {
+          [$block findInst $name] swapMaster [dict get $moved $name]
+          dict unset moved $name
+          incr undone
+        }
       }
     }
   }
@@ -129,7 +149,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 set limits [open $::env(REPORTS_DIR)/5_5_vt_limits.rpt]
 set violators [regexp -all {VIOLATED} [read $limits]]
 close $limits
-puts [format "recover_vt: %d cells moved to RVT; after setup WNS %.1f hold WNS %.1f, cells %s, %s limit violators" \
+puts [format "recover_vt: %d cells moved to a slower threshold; after setup WNS %.1f hold WNS %.1f, cells %s, %s limit violators" \
   $kept $setup_after $hold_after [vt_count] $violators]
 
 # Fail on a worse setup or hold than before, or on a limit that breaks
