@@ -17,6 +17,10 @@ export CTS_CLUSTER_DIAMETER = 40
 # drew more internal power for the same leaves
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
 
+# Keep the repairs from the tree on to RVT and LVT. They had moved about
+# 750 more cells to SLVT, on paths that RVT and LVT close as well.
+export REPAIR_DONT_USE_CELLS += *_ASAP7_75t_SL
+
 # Move LVT and SLVT cells to RVT, or SLVT to LVT, on the routed level where
 # their paths keep 20 ps of setup slack
 export VT_RECOVERY_MARGIN = 20
