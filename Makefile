@@ -268,13 +268,15 @@ $(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
 	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/$*.release -j $(CORES)
 
 # Hand-off views of the engine and the top, built by the same stages as in
-# sign-off and collected under build/handoff/RELEASE: release 1.3 takes the
+# sign-off and collected under build/handoff/RELEASE: release 1.4 takes the
 # 1.0 GHz grade's engine and top, RELEASE=1.2 the 850 MHz engine and the top
 # after the STATUS.IDLE ECO, and RELEASE=1.1 the released top without it.
-# After make signoff it only writes the constraints and collects.
-RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,$(if $(filter cluster_eco,$(TOP)),1.2,1.3))
+# Release 1.3's grade is built from its own commit, 6a0f391, because release
+# 1.4 changed the grade's layout settings. After make signoff it only writes
+# the constraints and collects.
+RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,$(if $(filter cluster_eco,$(TOP)),1.2,1.4))
 HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),cluster,$(if $(filter 1.2,$(RELEASE)),cluster_eco,cluster_1ghz))
-HANDOFF_BLOCK = $(if $(filter 1.3,$(RELEASE)),engine_1ghz,engine)
+HANDOFF_BLOCK = $(if $(filter 1.4,$(RELEASE)),engine_1ghz,engine)
 HANDOFF = build/handoff/$(RELEASE)
 HANDOFF_CHECK = python3 scripts/check_handoff.py
 
@@ -302,6 +304,9 @@ handoff_sdc = mkdir -p build/$(1)/standalone; \
 	done
 
 handoff: $(if $(filter cluster_eco cluster_1ghz,$(HANDOFF_TOP)),eco-src)
+	@case "$(RELEASE)" in 1.1|1.2|1.4) ;; \
+	  1.3) echo "handoff: FAIL release 1.3 is built from its own commit, 6a0f391"; exit 1 ;; \
+	  *) echo "handoff: FAIL no release $(RELEASE) here; give 1.4, 1.2 or 1.1"; exit 1 ;; esac
 	$(LEVEL_MAKE) LEVEL=$(HANDOFF_BLOCK) final views
 	$(if $(filter cluster_1ghz,$(HANDOFF_TOP)),$(CLUSTER_1GHZ_MAKE),$(LEVEL_MAKE) LEVEL=cluster) final views
 	$(if $(filter cluster_eco,$(HANDOFF_TOP)),$(ECO_MAKE) final views)

@@ -1,7 +1,7 @@
 Carson-TM design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2. The plan of the 1.0 GHz grade (release 1.3) was reviewed before any RTL or floorplan change, by a reviewer who had no part in it and was given the requirements, the interface description, the plan with its section 1.0 GHz grade, the integration notes and the worst paths of the grade's first layouts (runs GE1 and GC1), and its findings are V1 to V5. The grade needed no RTL or floorplan change.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2. The plan of the 1.0 GHz grade (release 1.3) was reviewed before any RTL or floorplan change, by a reviewer who had no part in it and was given the requirements, the interface description, the plan with its section 1.0 GHz grade, the integration notes and the worst paths of the grade's first layouts (runs GE1 and GC1), and its findings are V1 to V5. The grade needed no RTL or floorplan change. The power and area recovery of the grade (release 1.4) was reviewed while its first trials ran and before any of its settings were committed, by a reviewer who had no part in it and was given the requirements, the plan, the integration notes, the proposed changes with the measured breakdown of release 1.3's power, and the CTS trials on release 1.3's placement, and its findings are P1 to P9.
 
 Findings
 --------
@@ -230,6 +230,51 @@ Findings
      - minor
      - The interface gives the grade's clock and says that a tick, and so a rate, scales with it. The integration notes give the grade's budgets, insertion delays, reference registers, rate conversion, boundary timing and views (section The 1.0 GHz grade), and say that the chip's tree is balanced with the grade's views.
      - make handoff (release 1.3): the hand-off check on the grade's 22 files. The integration figures come from runs GE1 and GC2.
+   * - P1
+     - The proposal expected the slower clock leaves to save about 13% of the engine's tree power, from trials at the timer's default activity, which toggles every gated leaf each cycle. At the sign-off workload most of the tree's power is in the root-gated trunk (0.241 mW) and the buffers from the clk port (0.045 mW), against 0.138 mW in the gated subtrees, so about 0.05 mW could be expected, and the sign-off's clock figure alone does not show where the tree draws.
+     - major
+     - The tree's power is judged at the sign-off workload, and the run record gives the tree by region, cell and size before and after each attempt (runs, Engine recovery).
+     - Runs RE1 to RE4: the sign-off's power table at SS. The slower leaves took the engine's tree from 0.424 to 0.345 mW (run RE1), and BUFx4 and BUFx8 below the root to 0.310 mW (run RE4).
+   * - P2
+     - The proposed power recovery after the global-route repair gave no setup margin, so it could spend the slack that the plan relies on: the engine's register paths near +25 ps, the 4 to 6 ps that flat timing loses inside a block, and the +49.7 ps of cand_valid into the spine's root clock gate.
+     - major
+     - The global-route recovery was tried and dropped: it changed no cell in the engine and took the top's worst slack from +30.9 to +12.3 ps. Threshold recovery on the routed engine moves a cell only where every path through it and through its drivers keeps 20 ps, and fails on a worse setup or hold than the timing ECO left. It stays off at the top, where it took the worst slack from +49.4 to +20.2 ps for 261 cells.
+     - The recovery stage's log in runs RE2 to RE4, and sign-off setup at SS of engine_1ghz (+24.2 ps, run RE4). Trial RC3 at the top.
+   * - P3
+     - The proposed slower leaves at the top (75 ps) had no cause shown and no trial: the top's gated subtrees draw 0.033 mW, and most of its tree power is in the ungated part and the root-gated trunk that hold the spine's registers about 350 ps after the engine pins.
+     - major
+     - The slower leaves were dropped. Trials of the top's tree on its placement showed the cause: BUFx12f along the spine. Without them the clock group fell by 22%, against 14% for the slower leaves, so the spine's trees are built from BUFx4 and BUFx8 below the root buffer.
+     - Runs RC3 to RC5: tree power of the top at the sign-off workload.
+   * - P4
+     - On the measured breakdown the goals looked out of reach: the engine needs 0.169 mW, the top 0.129 mW and full load 2.2 mW, and nothing proposed touches the top's flops or the full-load sequential group. The reviewer named shallower gated branches as the next step, a clock-plan change whose insertion, balance and root-gate slack the plan would have to derive first.
+     - major
+     - Shallower gated branches were tried by letting the tree builder copy the clock gates: the engine's insertion fell by about 50 ps, but 238 copies of its 45 gates drew 0.085 mW more than the tree saved, so the clock plan was not changed. The next steps taken were at the causes that the reports showed: the tree's cells and the SLVT cells that the repairs added. The engine's goal is met. The top's and the full-load goals are listed with their best figures and causes.
+     - Trial runs RT2 (gate copies) and RE4. The record lists the missed goals (runs, Cluster recovery).
+   * - P5
+     - Clocking the banks ahead of their registers and deriving the engine's minimum input delay again would each remove hold cells (435 and 231 in the engine) but save no power, since all 1,161 of its hold cells draw 0.024 mW. The first changes the clock plan and the second a port budget.
+     - minor
+     - Neither was made. Both stay proposals for a later release, with their gains in area and in the engine's input window (runs, Engine recovery).
+     - No run.
+   * - P6
+     - The slower leaves change the engine's insertion, so the insertion table and reference registers of the integration notes change, and the records should keep the bank against register arrivals, the hold cells at banks and inputs, the worst input setup, hold at FF and the clock slew at typical.
+     - minor
+     - The run record and the integration notes (section The 1.0 GHz grade) give the new figures from the release run.
+     - Run RE4 and the release run.
+   * - P7
+     - The tree-order walk of the top's chains changes the script that release 1.2's engine also runs, so that engine's DEFs must be shown unchanged, and only make scan and the shift-mode timing check the new order.
+     - minor
+     - The walk takes a list of chains and several clock ports, and keeps the engine's path unchanged. Release 1.2's engine built the same CTS database, byte for byte, with the changed script. The plan's grade section says that the top's chains are reordered.
+     - The trial rebuild of release 1.2's engine (4_cts.odb and the chain report equal the clean build's), the record check of the clean-checkout run, make scan TOP=cluster_1ghz, and sign-off timing in mode shift.
+   * - P8
+     - The RVT delay cells at the top change in delay from SS to FF by 1.84 to 1.92 times, against 1.81 for BUFx2, so a hold fix costs slightly more setup on the 595 candidate input paths.
+     - minor
+     - The record gives cand_data setup at SS and hold at FF before and after.
+     - Runs RC1 and RC5.
+   * - P9
+     - Threshold recovery lowers leakage, which is most of the idle power, while the tree changes lower mostly full-load power, so the idle share must be measured again.
+     - minor
+     - make power on the routed grade measures both.
+     - make power TOP=cluster_1ghz on the release build.
 
 Checked and found sound
 -----------------------

@@ -326,7 +326,7 @@ The top's GDS contains the engine's layout in each of the four instances. The ki
 The 1.0 GHz grade
 -----------------
 
-Release 1.3 is the same cluster closed with clk at 1000 ps (1.0 GHz) at SS, for a line card that needs the faster clock. Its function is release 1.2's, STATUS.IDLE included, and everything above holds for it except the figures in this section. The die, the engines' places and orientations, and every pin of both levels are release 1.2's: the abstracts of the grade's engine and top have the same size and the same pin shapes, layer for layer, as release 1.2's. The plan, section 1.0 GHz grade, derives the grade's budgets.
+Release 1.3 is the same cluster closed with clk at 1000 ps (1.0 GHz) at SS, for a line card that needs the faster clock, and release 1.4 is that grade with its standard-cell power and area recovered. Its function is release 1.2's, STATUS.IDLE included, and everything above holds for it except the figures in this section, which are release 1.4's. The die, the engines' places and orientations, and every pin of both levels are release 1.2's: the abstracts of the grade's engine and top have the same size and the same pin shapes, layer for layer, as release 1.2's. The plan, section 1.0 GHz grade, derives the grade's budgets.
 
 =====  ======================  ==============  ===============================================
 Clock  Mode func               Mode shift      Notes
@@ -335,11 +335,11 @@ clk    1000 ps (1.0 GHz)       10 ns           Spine and engines
 pclk   10 ns (100 MHz)         10 ns           APB slave, asynchronous to clk
 =====  ======================  ==============  ===============================================
 
-The cluster's port budgets are unchanged in ns: 470 ps of input delay and 530 ps of output delay on the candidate and result links, and 4.0 ns on APB. The scan ports of chains 0 to 18 have 400 ps each way on clk in mode func. The budgets count from the mean clock arrival at the cluster's port registers, which is 562 ps after the clk pin at SS, 399 ps at TT and 306 ps at FF, and 176 ps, 125 ps and 96 ps after the pclk pin (run GC2). The clk figures are about 90 ps later at SS and 50 ps later at FF than release 1.2's, so a chip's tree balanced against release 1.2's cluster must be balanced again with the grade's views.
+The cluster's port budgets are unchanged in ns: 470 ps of input delay and 530 ps of output delay on the candidate and result links, and 4.0 ns on APB. The scan ports of chains 0 to 18 have 400 ps each way on clk in mode func. The budgets count from the mean clock arrival at the cluster's port registers, which is 560 ps after the clk pin at SS, 392 ps at TT and 296 ps at FF, and 181 ps, 130 ps and 100 ps after the pclk pin (run RC5). Release 1.3 had 562, 399 and 306 ps on clk and 176, 125 and 96 ps on pclk. The clk figures are about 90 ps later at SS and 40 ps later at FF than release 1.2's, so a chip's tree balanced against release 1.2's cluster must be balanced again with the grade's views, and one balanced against release 1.3's should be checked with release 1.4's.
 
 A tick is still 2^TICK_SHIFT cycles, so it is shorter. With TICK_SHIFT at 10 a tick lasts 1.024 µs, 1 Gbit/s is 128 bytes per tick and a rate of 524,288, and the largest rate is about 32 Gbit/s.
 
-The engine's budgets in mode func are 600 ps of maximum input and output delay, of which 550 ps is the spine's share and 50 ps the skew allowance between the two levels' trees, leaving 365 ps inside the engine. The minimum delays (−20 ps in, −60 ps out) and the budgets of mode shift are those of release 1.2. The sign-off measured a port skew of 6.2 ps at SS, 5.4 ps at TT and 4.6 ps at FF over the engine's 216 port registers, against a limit of 50 ps (run GE1).
+The engine's budgets in mode func are 600 ps of maximum input and output delay, of which 550 ps is the spine's share and 50 ps the skew allowance between the two levels' trees, leaving 365 ps inside the engine. The minimum delays (−20 ps in, −60 ps out) and the budgets of mode shift are those of release 1.2. The sign-off measured a port skew of 20.3 ps at SS, 13.9 ps at TT and 11.2 ps at FF over the engine's port registers, against a limit of 50 ps (run RE4). The worst is rst_q, the registered reset copy, which its tree clocks about 20 ps ahead of the mean; release 1.3 had 6.2, 5.4 and 4.6 ps.
 
 The grade's engine reaches its registers later than release 1.2's, so your tree must reach each engine's clk pin earlier by these delays.
 
@@ -347,14 +347,14 @@ The grade's engine reaches its registers later than release 1.2's, so your tree 
 Corner  Insertion delay, clk pin to the mean arrival at
         the engine's port registers
 ======  ==================================================
-SS      350 ps
-TT      244 ps
-FF      184 ps
+SS      341 ps
+TT      234 ps
+FF      174 ps
 ======  ==================================================
 
-These are from run GE1. In run GC2 the top's registers were clocked between 572.3 and 605.3 ps after the clk pin at SS, and the engines' registers and banks between 566.3 and 617.8 ps. At FF the figures were 302.0 to 319.8 ps and 301.6 to 327.2 ps.
+These are from run RE4; release 1.3's engine gave 350, 244 and 184 ps. In the flat skew check of runs RE4 and RC5 the top's registers were clocked between 541.4 and 572.4 ps after the clk pin at SS, and the engines' registers and banks between 529.0 and 603.6 ps, a spread of 74.6 ps over both levels. At FF the figures were 286.8 to 304.0 ps and 279.3 to 320.5 ps, 41.2 ps. Release 1.4's engine spreads its own registers and banks over 53.4 ps at SS. Its tree, built from BUFx4 and BUFx8, left 35.7 ps of skew at CTS, against 11.0 ps in release 1.3.
 
-The table gives the worst flat slack, in ps, across the engine boundary of the grade, as in the section Timing across the engine boundary (runs GE1 and GC2).
+The table gives the worst flat slack, in ps, across the engine boundary of the grade, as in the section Timing across the engine boundary (runs RE4 and RC5).
 
 =================================  ========  ========  ========  ========
 Path                               func SS   func FF   shift SS  shift FF
@@ -369,14 +369,14 @@ Engine to scan_out, setup          81.0      333.0     5481.0    5733.0
 Engine to scan_out, hold           227.0     100.5     227.0     100.5
 =================================  ========  ========  ========  ========
 
-The hand-off set of the grade is built with ``make handoff`` (release 1.3, the default), and collected under build/handoff/1.3 with the same 22 files, taken from build/engine_1ghz and build/cluster_1ghz. ``make handoff RELEASE=1.2`` and ``make handoff RELEASE=1.1`` still collect the earlier releases. The standalone constraints name these reference registers (run GE1 for the engine, GC2 for the top):
+The hand-off set of the grade is built with ``make handoff`` (release 1.4, the default), and collected under build/handoff/1.4 with the same 22 files, taken from build/engine_1ghz and build/cluster_1ghz. ``make handoff RELEASE=1.2`` and ``make handoff RELEASE=1.1`` still collect the earlier releases. Release 1.3's set is built from its own commit, 6a0f391, since release 1.4 changed the grade's layout settings. The standalone constraints name these reference registers (runs RE4 and RC5):
 
 ======  =====  ========================================================  ===============  ===============  ===============
 Level   Clock  Reference register                                        SS (ps)          TT (ps)          FF (ps)
 ======  =====  ========================================================  ===============  ===============  ===============
-engine  clk    ``u_cache.g_entry[4].index[0]``                           351.73 (351.66)  244.82 (244.86)  184.56 (184.59)
-top     clk    ``u_spine.g_engine[2].u_request.req_rob[1]``              561.73 (561.76)  399.07 (399.06)  306.22 (306.14)
-top     pclk   ``u_spine.u_apb.table_index[0]``                          175.56 (175.50)  124.96 (124.98)  96.31 (96.36)
+engine  clk    ``u_cache.g_entry[9].word[44]``                           341.14 (341.11)  234.35 (234.24)  174.33 (174.30)
+top     clk    ``u_spine.g_engine[1].u_request.req_wdata[9]``            560.38 (560.33)  392.11 (392.16)  295.58 (295.63)
+top     pclk   ``u_spine.u_apb.apb_prdata[21]``                          180.58 (180.64)  129.62 (129.64)  100.53 (100.47)
 ======  =====  ========================================================  ===============  ===============  ===============
 
 The grade's power, drop and idle figures are in the README and in the grade's run record. Both levels' own drops summed stay within 3% per rail (2.331% on VDD and 1.535% on VSS, runs GE1 and GC2), with every SRAM taken at 2.95 mW.

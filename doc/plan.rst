@@ -268,7 +268,7 @@ A reference model in SystemVerilog computes every result from the same table con
 
 The 1.0 GHz grade is the same cluster for a line card that runs clk at 1000 ps at SS, 0.63 V and 100 C. Every other target of the specification stands. Its function is release 1.2's, with STATUS.IDLE synthesized in from the patched RTL, and it has two levels of its own: ``engine_1ghz``, the engine closed at 1000 ps, and ``cluster_1ghz``, the top with four instances of it in the same four orientations. Each has its own constraints, design description, layout settings, build folder and sign-off configuration, so release 1.2's levels build as before from the same checkout.
 
-Outlines, bank and engine placement, the pin order, the channels, the power grid, scan and the clock plan are release 1.2's. The settings file of each grade level takes the 850 MHz level's settings whole. What changes is in the constraints: the period is 1000 ps in mode func, and every bound that follows it (the clk and pclk crossing bounds and the reset bounds, in both modes) is 1000 ps too. Synthesis reads the period from the constraints and builds wider carry networks where the clock asks for them, so the update's sums, which were ripple chains of full adders at 1176 ps, close at 1000 ps without an RTL change (section Closing below).
+Outlines, bank and engine placement, the pin order, the channels, the power grid, scan and the clock plan are release 1.2's. Release 1.4 changes the cells and leaf slew of the trees, the order of the top's scan chains and the thresholds that the repairs may use, to recover power and area (section Power and area recovery below). The settings file of each grade level takes the 850 MHz level's settings whole. What changes is in the constraints: the period is 1000 ps in mode func, and every bound that follows it (the clk and pclk crossing bounds and the reset bounds, in both modes) is 1000 ps too. Synthesis reads the period from the constraints and builds wider carry networks where the clock asks for them, so the update's sums, which were ripple chains of full adders at 1176 ps, close at 1000 ps without an RTL change (section Closing below).
 
 Budgets at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ South candidates and their results pass one station register each way, and the s
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The top balances each engine's clk pin against the spine's registers with the insertion delay of the engine's timing view, as at 850 MHz, and skew over every clk sink of both levels is held to 100 ps, measured flat. The grade's engine reaches its registers later than the 850 MHz engine does, 350 ps after its clk pin at SS and 184 ps at FF on average against 304 and 162 ps (runs GE1 and E15), because the setup repair at 1000 ps leaves more cells and longer wires under its tree. The top's tree therefore reaches the engine pins about 250 ps after the clk pin at SS, and it holds the spine's registers near 596 ps to match, against 502 ps at 850 MHz (run GC1). Between two registers the later clock costs only the derate on the part of the tree that launch and capture do not share. It costs more at the spine's root clock gate, whose clock pin sits near the root while the enable's budget counts from the registers' mean arrival: cand_valid into that enable loses the 293 ps by which the gate's clock leads the registers, and keeps 49.7 ps at SS (run GC1). The engine's insertion is fixed by its views for this release. A change to the engine that raises it comes straight off this slack, so the top is then built and signed off again.
+This section gives release 1.3's figures; release 1.4's follow in section Power and area recovery. The top balances each engine's clk pin against the spine's registers with the insertion delay of the engine's timing view, as at 850 MHz, and skew over every clk sink of both levels is held to 100 ps, measured flat. The grade's engine reaches its registers later than the 850 MHz engine does, 350 ps after its clk pin at SS and 184 ps at FF on average against 304 and 162 ps (runs GE1 and E15), because the setup repair at 1000 ps leaves more cells and longer wires under its tree. The top's tree therefore reaches the engine pins about 250 ps after the clk pin at SS, and it holds the spine's registers near 596 ps to match, against 502 ps at 850 MHz (run GC1). Between two registers the later clock costs only the derate on the part of the tree that launch and capture do not share. It costs more at the spine's root clock gate, whose clock pin sits near the root while the enable's budget counts from the registers' mean arrival: cand_valid into that enable loses the 293 ps by which the gate's clock leads the registers, and keeps 49.7 ps at SS (run GC1). The engine's insertion is fixed by its views for this release. A change to the engine that raises it comes straight off this slack, so the top is then built and signed off again.
 
 Idle power and SLVT
 ~~~~~~~~~~~~~~~~~~~
@@ -322,3 +322,28 @@ Closing
 ~~~~~~~
 
 At 1176 ps the engine's worst path ran from ``e6_flags[3]`` through a ripple of 13 full-adder carry cells into the cache, about 1,030 ps of data path (run E16). At 1000 ps synthesis built the same sums with carry-lookahead cells, and the path from ``e6_flags[3]`` into the cache took 844 ps and kept 51 ps (run GE1). The engine's worst paths are now the request ports at +26 ps. At the top the worst setup slack is +49.7 ps at SS, on cand_valid into the enable of the spine's root clock gate, with cand_data[25] into the input register at +51.5 ps (run GC1). The grade's run record gives the paths and figures against release 1.2's.
+
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 recovers standard-cell power and area that closing at 1000 ps spent. Function, outline, pins, budgets, the clock period, uncertainty, derates, the repair stages' hold margins and every limit stay. The goals below derive from release 1.3's sign-off figures (runs GE2 and GC3) and stand as goals in the grade's sign-off configurations, and the full-load bound is an own check (make power). The figures of release 1.4 are from runs RE4 and RC5.
+
+======================================  ============  ============  ============
+Figure                                  Release 1.3   Goal          Release 1.4
+======================================  ============  ============  ============
+Engine standard-cell power (mW)         1.693         1.524         1.510
+Engine cell area (µm²)                  4,273.15      4,273.15      4,201.23
+Top standard-cell power (mW)            1.294         1.165         1.275
+Top cell area (µm²)                     2,114.95      2,114.95      1,979.66
+Full-load standard-cell power (mW)      22.005        19.80         20.291
+Idle share of full load                 6.44%         15%           5.60%
+======================================  ============  ============  ============
+
+The engine's goal and both area goals are met. The top's power goal and the full-load goal are missed. Three quarters of the top's power is its flops and its tree, and 38% of full load is the flops of both levels, which follow the RTL's registers and gating. The run records (runs, Engine recovery and Cluster recovery) give each attempt and what limits the two.
+
+The engine's tree leaves aim at 60 ps at SS, which is about 40 ps at typical against the sign-off's limit of 60 ps, and take up to 64 registers within 40 µm. With the library's 37.5 ps each leaf had driven about eight registers. Below its BUFx12f root the tree is built from BUFx4 and BUFx8, and the spine's trees from BUFx4 and BUFx8 below their BUFx16f roots. The engine's tree fell from 829 to 462 buffers and from 0.424 to 0.310 mW at the workload. Its insertion in the engine's timing view is 285 to 360 ps at SS and 147 to 185 ps at FF, against 313 to 353 ps and 165 to 189 ps, and the top holds the spine's registers near 588 ps at SS to match. cand_valid into the spine's root gate keeps +34.2 ps at SS, and the worst setup at the top is cand_data[26] into the input register at +23.7 ps.
+
+The repairs from the engine's tree on use RVT and LVT cells only, and after the timing ECO a recovery stage moves an LVT or SLVT cell to a slower threshold where every path through it and through its drivers keeps 20 ps of setup slack. The engine has 467 SLVT and 2,033 LVT cells of 24,632, against 1,066 and 4,250. Recovery stays off at the top, where it would spend the slack of the root gate's enable.
+
+The top's scan chains are walked leaf by leaf in the order of the tree after CTS, as the engine's are, and its hold repair may use the RVT delay cells. The top's hold cells fell from 1,913 to 287. In the engine the hold cells rose from 1,161 to 1,255, most of them on the bank inputs, whose clock buffers now come from the smaller cells. At sign-off, hold at FF keeps +14.0 ps in the engine and +13.9 ps at the top, after the ECO's repair to 15 ps on the flow's extraction, and skew over both levels is 74.6 ps at SS and 41.2 ps at FF, against 54.5 and 22.6 ps, because the engine's tree of smaller buffers spreads its registers and banks over 53.4 ps.
+

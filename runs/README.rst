@@ -468,3 +468,146 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 2,115
      - closure.rst
+   * - RE1
+     - scratch (attempt 1 settings)
+     - engine_1ghz, 4 threads
+     - GDS, sign-off power
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 4,197
+     - recovery_engine.rst
+   * - RE2
+     - scratch (attempt 2 settings)
+     - engine_1ghz, 4 and 6 threads
+     - GDS, threshold recovery, sign-off power, slack, clocks
+     - +25.1 (sign-off, SS)
+     - 0
+     - +14.8 (sign-off, FF)
+     - 0
+     - 0
+     - 4,197
+     - recovery_engine.rst
+   * - RE3
+     - scratch (first settings, BUFx4 and BUFx8 tree)
+     - engine_1ghz, 4 threads
+     - GDS, sign-off power and slack
+     - +24.9 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,236
+     - recovery_engine.rst
+   * - RE4
+     - 7a338a7
+     - engine_1ghz, 8 threads
+     - full sign-off, all checks but record pass (record written from it); final DEF equal to its 4-thread trial
+     - +24.2 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,201
+     - recovery_engine.rst
+   * - RT1
+     - scratch
+     - engine_1ghz, release 1.3 tree with threshold recovery
+     - GDS, sign-off power
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - recovery_engine.rst
+   * - RT2
+     - scratch
+     - engine_1ghz, clock gates copied by the tree builder
+     - GDS, sign-off power and equivalence
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - recovery_engine.rst
+   * - RT3
+     - scratch
+     - engine_1ghz, leaves at 50 ps in clusters of 32
+     - threshold recovery FAIL (−1.1 ps under its floor)
+     - +17.9 (flow, SS)
+     - 0
+     - +15.1 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - recovery_engine.rst
+   * - RT4
+     - scratch
+     - engine_1ghz, clock gates copied, skew limit 45 ps
+     - timing ECO FAIL
+     - −4.0 (flow, SS)
+     - −4.4
+     - +15.1 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - recovery_engine.rst
+   * - RC1
+     - scratch (attempt 1 settings)
+     - cluster_1ghz on GE2's views, 4 threads
+     - GDS, sign-off power
+     - +18.0 (flow, SS)
+     - 0
+     - +13.6 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - recovery_cluster.rst
+   * - RC2
+     - scratch (attempt 2 settings)
+     - cluster_1ghz on RE2's views, 4 threads
+     - GDS, threshold recovery, sign-off power
+     - +21.0 (flow, SS)
+     - 0
+     - +15.6 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - recovery_cluster.rst
+   * - RC3
+     - scratch (attempt 3 settings with recovery)
+     - cluster_1ghz on RE2's views, 4 threads
+     - GDS, sign-off power and slack
+     - +16.7 (sign-off, SS)
+     - 0
+     - +12.3 (sign-off, FF)
+     - 0
+     - 0
+     - 1,976
+     - recovery_cluster.rst
+   * - RC4
+     - 6b1b328
+     - cluster_1ghz on RE3's views, 8 threads
+     - GDS, sign-off power and slack
+     - +8.9 (sign-off, SS)
+     - 0
+     - +14.5 (sign-off, FF)
+     - 0
+     - 0
+     - n/a
+     - recovery_cluster.rst
+   * - RC5
+     - 7a338a7
+     - cluster_1ghz on RE4's views, 8 threads
+     - full sign-off: goals (top power) and record fail, levels waits on RE4's record; flat timing and scan
+     - +23.7 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 1,980
+     - recovery_cluster.rst

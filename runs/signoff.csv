@@ -28,19 +28,21 @@ cluster_1ghz,bench_latency_cycles,16
 cluster_1ghz,bench_load_end_ns,25756
 cluster_1ghz,bench_load_start_ns,17756
 cluster_1ghz,bench_random_candidates_per_kcycle,717
-cluster_1ghz,cell_area_um2,2114.95
+cluster_1ghz,cell_area_um2,1979.66
 cluster_1ghz,core_area_um2,6566.25
 cluster_1ghz,die_area_um2,76961.4
 cluster_1ghz,excepted_endpoints,836
 cluster_1ghz,exceptions,16
-cluster_1ghz,hold_slack_ns,0.01388
+cluster_1ghz,hold_slack_ns,0.013892
 cluster_1ghz,max_delays_ns,1
 cluster_1ghz,period_ns,1
-cluster_1ghz,power_mw,135.894
-cluster_1ghz,setup_slack_ns,0.049701
-cluster_1ghz,synth_cells,8516
+cluster_1ghz,power_mw,135.875
+cluster_1ghz,setup_slack_ns,0.023691
+cluster_1ghz,std_cell_power_mw,1.27474
+cluster_1ghz,synth_cells,8540
 cluster_1ghz,timed_endpoints,15664
-cluster_1ghz,wire_length_um,136067
+cluster_1ghz,tree_power_mw,0.459603
+cluster_1ghz,wire_length_um,142376
 cluster_eco,bench_candidates_per_kcycle,1000
 cluster_eco,bench_cycles,26479
 cluster_eco,bench_idle_end_ns,31134
@@ -90,15 +92,17 @@ engine_1ghz,bench_latency_cycles,16
 engine_1ghz,bench_load_end_ns,25756
 engine_1ghz,bench_load_start_ns,17756
 engine_1ghz,bench_random_candidates_per_kcycle,717
-engine_1ghz,cell_area_um2,4273.15
+engine_1ghz,cell_area_um2,4201.23
 engine_1ghz,core_area_um2,16608.6
 engine_1ghz,die_area_um2,16890.5
 engine_1ghz,excepted_endpoints,0
 engine_1ghz,exceptions,4
-engine_1ghz,hold_slack_ns,0.014933
+engine_1ghz,hold_slack_ns,0.014035
 engine_1ghz,period_ns,1
-engine_1ghz,power_mw,33.6541
-engine_1ghz,setup_slack_ns,0.026296
+engine_1ghz,power_mw,33.4698
+engine_1ghz,setup_slack_ns,0.024241
+engine_1ghz,std_cell_power_mw,1.50979
 engine_1ghz,synth_cells,21598
 engine_1ghz,timed_endpoints,24048
-engine_1ghz,wire_length_um,237049
+engine_1ghz,tree_power_mw,0.338206
+engine_1ghz,wire_length_um,232242
