@@ -359,14 +359,14 @@ The table gives the worst flat slack, in ps, across the engine boundary of the g
 =================================  ========  ========  ========  ========
 Path                               func SS   func FF   shift SS  shift FF
 =================================  ========  ========  ========  ========
-Spine to engine, setup             388.1     687.8     9388.1    9687.8
-Spine to engine, hold              184.8     88.1      184.8     88.1
-Engine to spine, setup             336.9     658.1     9336.9    9658.1
-Engine to spine, hold              195.4     82.8      195.4     82.8
-scan_in to engine, setup           99.4      329.7     5499.4    5729.7
-scan_in to engine, hold            155.2     78.2      155.2     78.2
-Engine to scan_out, setup          81.0      333.0     5481.0    5733.0
-Engine to scan_out, hold           227.0     100.5     227.0     100.5
+Spine to engine, setup             285.9     653.2     9285.9    9653.2
+Spine to engine, hold              190.4     77.5      190.4     77.5
+Engine to spine, setup             309.9     658.2     9309.8    9658.2
+Engine to spine, hold              187.6     89.3      187.6     89.3
+scan_in to engine, setup           85.5      319.1     5485.5    5719.1
+scan_in to engine, hold            147.1     70.2      147.1     70.2
+Engine to scan_out, setup          45.7      309.5     5445.7    5709.6
+Engine to scan_out, hold           208.1     101.9     208.1     101.9
 =================================  ========  ========  ========  ========
 
 The hand-off set of the grade is built with ``make handoff`` (release 1.4, the default), and collected under build/handoff/1.4 with the same 22 files, taken from build/engine_1ghz and build/cluster_1ghz. ``make handoff RELEASE=1.2`` and ``make handoff RELEASE=1.1`` still collect the earlier releases. Release 1.3's set is built from its own commit, 6a0f391, since release 1.4 changed the grade's layout settings. The standalone constraints name these reference registers (runs RE4 and RC5):
@@ -379,7 +379,7 @@ top     clk    ``u_spine.g_engine[1].u_request.req_wdata[9]``            560.38 
 top     pclk   ``u_spine.u_apb.apb_prdata[21]``                          180.58 (180.64)  129.62 (129.64)  100.53 (100.47)
 ======  =====  ========================================================  ===============  ===============  ===============
 
-The grade's power, drop and idle figures are in the README and in the grade's run record. Both levels' own drops summed stay within 3% per rail (2.331% on VDD and 1.535% on VSS, runs GE1 and GC2), with every SRAM taken at 2.95 mW.
+The grade's power, drop and idle figures are in the README and in the grade's run records. Both levels' own drops summed stay within 3% per rail (2.320% on VDD and 1.529% on VSS, runs GE3 and GC4), with every SRAM taken at 2.95 mW. At full load the grade's standard cells draw 20.29 mW at 1000 ps and 1.14 mW idle (5.60%).
 
 Not run or not checked
 ----------------------

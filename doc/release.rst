@@ -1,6 +1,49 @@
 Carson-TM release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit da13907: the 1.0 GHz grade with standard-cell power and area recovered, beside release 1.2, which the same checkout still builds. Release 1.3's grade is built from its own commit, 6a0f391, because release 1.4 changed the grade's layout settings. One ``make signoff`` in a clean checkout of da13907 (runs E18, C16 and P5 for release 1.2, GE3 and GC4 for the grade, 68 minutes on eight threads a half) gave SIGNOFF PASS for the engine, release 1.1's top, the top after the STATUS.IDLE ECO and the grade's engine, and SIGNOFF OPEN for the grade's top, whose only open item is its power goal, listed in signoff/pending. Every own check passed on the top after the ECO. On the grade's top every own check passed but the full-load power bound, which is a listed miss. ``make release`` passed the release bars of the four signed-off configurations, and failed the grade's top on its open goal. Release 1.2's record checks passed with every recorded figure unchanged, and its three final DEFs equal those of the clean-checkout build of b6938af byte for byte. ``make handoff RELEASE=1.1`` still collects release 1.1's set on that build. Later commits change only documents, run records and the grade's pictures.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- Goals in the grade's sign-off configurations: standard-cell power at most 90% of release 1.3's at each level (1.524 mW for the engine, 1.165 mW for the top), cell area no larger, and the tree's power recorded. ``make power`` on the grade's top also holds full-load standard-cell power to 19.80 mW, 90% of release 1.3's, and ``make power-load-fails`` shows that bound failing.
+- The grade's engine aims its clock leaves at 60 ps at SS in clusters of up to 64 registers within 40 µm, builds its tree from BUFx4 and BUFx8 below the BUFx12f root, keeps the repairs from the tree on to RVT and LVT cells, and after the timing ECO moves LVT and SLVT cells to a slower threshold where every path through them keeps 20 ps (a new layout stage that routes nothing). The grade's top builds its trees from BUFx4 and BUFx8, walks its scan chains in the order of its tree after CTS, and pads hold with the RVT delay cells. Release 1.2's levels set none of these, and their layouts are unchanged.
+- No RTL, outline, pin, budget or clock-plan change. Design review rows P1 to P9 cover the changes, and the run records Engine recovery and Cluster recovery give each attempt, what it gained and what failed on the way.
+- ``make handoff`` collects release 1.4 under build/handoff/1.4, ``RELEASE=1.2`` and ``RELEASE=1.1`` still collect the earlier sets, and ``RELEASE=1.3`` stops with the commit that builds it.
+
+Figures against the goals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =====================  =====================  =====================
+Figure                                         Goal or limit          Release 1.3            Release 1.4
+=============================================  =====================  =====================  =====================
+Engine standard-cell power                     1.524 mW               1.693 mW               1.510 mW
+Engine cell area                               4,273.15 µm²           4,273.15 µm²           4,201.23 µm²
+Top standard-cell power                        1.165 mW               1.294 mW               1.275 mW (missed)
+Top cell area                                  2,114.95 µm²           2,114.95 µm²           1,979.66 µm²
+Full-load standard-cell power                  19.80 mW               22.005 mW              20.291 mW (missed)
+Idle standard-cell power                       15% of full load       6.44%                  5.60%
+Engine tree power                              recorded               0.441 mW               0.338 mW
+Top tree power                                 recorded               0.460 mW               0.460 mW
+Main clock, engine (SS)                        1000 ps                setup +26.3 ps         setup +24.2 ps
+Main clock, top (SS)                           1000 ps                setup +49.7 ps         setup +23.7 ps
+Hold at FF, engine and top                     ≥ 0                    +14.9 ps, +13.9 ps     +14.0 ps, +13.9 ps
+Flat timing, both levels, both modes           ≥ 0                    setup +24.8 ps         setup +14.6 ps
+Skew over both levels                          100 ps                 54.5 ps at SS          74.6 ps at SS
+=============================================  =====================  =====================  =====================
+
+The hand-off set of release 1.4 holds the same 22 files, with the abstracts' size and pin shapes of releases 1.2 and 1.3. Only the timing views, parasitics and constraints change: the engine reaches its registers 341 ps after its clk pin at SS (350 ps in release 1.3), and the top's port registers 560 ps after the cluster's (562 ps).
+
+Known limits
+~~~~~~~~~~~~
+
+- The top's power goal is missed by 0.110 mW and the full-load goal by 0.49 mW. The top's flops and tree are three quarters of its power, and the flops of both levels 38% of full load, and both follow the registers that the RTL keeps clocked (runs, Cluster recovery). The gains left are proposals for a later release: leaf gates on the engine's ungated registers (RTL), and clocking the banks ahead of their registers (clock plan).
+- Margins are thinner than in release 1.3: cand_valid into the spine's root clock gate keeps +34.2 ps, the worst flat setup is +14.6 ps, and skew over both levels is 74.6 ps of 100 ps, because the engine's tree of smaller buffers spreads its insertion over 285 to 360 ps at SS.
+- The limits of release 1.3 below hold, but for the input window, which keeps about the same width.
+
 Release 1.3
 -----------
 

@@ -611,3 +611,58 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 1,980
      - recovery_cluster.rst
+   * - E18
+     - da13907
+     - engine, clean checkout, make signoff, release 1.4
+     - full sign-off, PASS; release PASS; final DEF equal to E17's
+     - +50.8 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,127
+     - closure.rst
+   * - C16
+     - da13907
+     - cluster, clean checkout, make signoff, release 1.4
+     - full sign-off, PASS; final DEF equal to C15's
+     - +187.3 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,059
+     - closure.rst
+   * - P5
+     - da13907
+     - cluster_eco, clean checkout, make signoff, release 1.4
+     - patch stage, full sign-off, PASS, own checks; final DEF equal to P4's
+     - +187.0 (sign-off, SS)
+     - 0
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0
+     - 2,062
+     - closure.rst
+   * - GE3
+     - da13907
+     - engine_1ghz, clean checkout, make signoff, release 1.4
+     - full sign-off, PASS; release PASS; final DEF equal to RE4's
+     - +24.2 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,201
+     - closure.rst
+   * - GC4
+     - da13907
+     - cluster_1ghz, clean checkout, make signoff, release 1.4
+     - full sign-off, OPEN (power goal listed), own checks but the full-load bound; final DEF equal to RC5's
+     - +23.7 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 1,980
+     - closure.rst

@@ -170,6 +170,50 @@ They took 25, 43 and 44 minutes. Once ``make signoff`` had ended, ``make -j3 rel
 
 Nothing is open under the release bars, so signoff/pending is empty.
 
+Release 1.4 clean-checkout run
+------------------------------
+
+Runs E18, C16 and P5 (release 1.2's three configurations) and GE3 and GC4 (the 1.0 GHz grade's two, with its power and area recovered) are one ``make signoff`` in a fresh clone of commit da13907 with an empty build folder and an empty HOME, on eight threads in each of its two halves, which ran side by side. It took 68 minutes, with the release bars of the first levels running beside it from its 12th minute. The verdicts came at about 12 minutes (engine), 14 (grade's engine), 40 (release 1.1's top), 43 (grade's top) and 61 (top after the ECO)::
+
+  [850 MHz] SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [1.0 GHz] SIGNOFF PASS engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [850 MHz] SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  [1.0 GHz] SIGNOFF OPEN cluster_1ghz (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+  [850 MHz] SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  signoff: not signed off: signoff-1ghz cluster_1ghz-OPEN
+
+The grade's top is open on its standard-cell power goal alone (1.2747 mW against 1.165 mW), which signoff/pending lists. The record check passed for all five, and every figure recorded for release 1.2's configurations is unchanged. Release 1.2's final DEFs equal those of release 1.3's clean-checkout run (runs E17, C15 and P4), and so those of b6938af's, byte for byte. The grade's final DEFs equal those of runs RE4 and RC5 byte for byte.
+
+The own checks passed on the top after the ECO with release 1.2's figures. On the grade's top every check passed and every run that must fail failed, but for the full-load bound of the power check::
+
+  flat_timing: PASS func SS, func FF, shift SS, shift FF
+  check_skew: PASS SS spread 74.6 ps over 26067 sinks, limit 100.0 ps
+  check_skew: PASS FF spread 41.2 ps over 26067 sinks, limit 100.0 ps
+  check_vt_share: PASS flat SLVT 1.77% of 108995 cells, limit 25%
+  check_ir_sum: PASS every rail at most 3% summed over both levels
+  run_scan engine: PASS, 4 chains
+  run_scan cluster: PASS, 20 chains
+  power_share: Idle share 5.60% of the workload's standard-cell power, limit 15%
+  power_share: FAIL workload standard-cell power is 20.291 mW, over 19.800 mW
+  power-load-fails: a bound of 18.262 mW failed, as it must
+  check_handoff: PASS 22 files in build/handoff/1.4
+
+Flat timing of the grade gave setup +14.6 ps (``u_contexts.e4_context[3]`` into ``u_refill_group.e5_product_low[25]`` inside an engine) and hold +39.6 ps at SS, and hold +15.1 ps at FF, and the paths between the spine and the engines keep at least 285.9 ps of setup slack at SS and 70.2 ps of hold slack at FF. The summed drop was VDD 2.320% and VSS 1.529%, the SLVT share 1.77% flat (1.90% in the engine, 0.59% in the top), and 26,181 flops shift on 20 chains.
+
+On the same build ``make handoff RELEASE=1.1`` collected release 1.1's set (``check_handoff: PASS 22 files in build/handoff/1.1``), and ``make handoff RELEASE=1.3`` stopped with ``handoff: FAIL release 1.3 is built from its own commit, 6a0f391``. The own checks had collected release 1.2's set under build/handoff/1.2 and release 1.4's under build/handoff/1.4.
+
+The release bars ran on the same build, each configuration as ``make release-NAME`` on four threads as soon as its sign-off report existed, beside the rest of ``make signoff``::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL cluster_1ghz (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 25, 28, 34, 34 and 31 minutes. The grade's top fails the release bars on its open goal, the only failing check, and the other four pass. ``make handoff`` had collected release 1.4 in the own checks (``check_handoff: PASS 22 files in build/handoff/1.4``).
+
+Continuous integration's command, ``.ci/run``, passed on a fresh clone of the same commit with an empty HOME in 9 minutes, while this run was going on beside it.
+
 Release 1.3 clean-checkout run
 ------------------------------
 
