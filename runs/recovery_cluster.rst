@@ -73,7 +73,7 @@ What limits the missed goals
 
 The top's power is three quarters clock: its flops (0.556 mW, of which the 497 registers on the ungated tree and directly under the root gate drew two thirds in release 1.3) and its tree (0.410 mW), which must run the length of the spine and hold the registers about 300 ps after the engine pins to match the engines' insertion. Neither the registers that the plan keeps running nor the spine's length is a setting of the layout. The best figure is RC3's 1.246 mW, which threshold recovery reached by spending the root-gate enable's slack, and the best without it RC5's 1.275 mW.
 
-At full load the flops' 7.64 mW did not move, and the tree changes and threshold recovery took 1.7 mW off the rest. A further 0.49 mW would need the engines' ungated registers gated (about 0.15 mW an engine at the workload, more at full load) or fewer hold cells in the engines (0.40 mW at full load, most of them on the bank inputs), which are an RTL change and a clock-plan change. Both are proposals in the engine's record.
+At full load the flops' 7.64 mW did not move, and the tree changes and threshold recovery took 1.7 mW off the rest. A further 0.49 mW would need the engines' ungated registers gated (about 0.15 mW an engine at the workload, more at full load) or fewer hold cells in the engines, which draw 0.40 mW at full load, 0.26 mW of it in the 565 cells of each engine on the bank inputs (the same timer session, each hold cell traced to its endpoint). These are an RTL change and a clock-plan change, and even together with them the bound would be close. Both are proposals in the engine's record.
 
 What failed on the way
 ----------------------
