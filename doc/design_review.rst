@@ -1,7 +1,7 @@
 Carson-TM design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2. The plan of the 1.0 GHz grade (release 1.3) was reviewed before any RTL or floorplan change, by a reviewer who had no part in it and was given the requirements, the interface description, the plan with its section 1.0 GHz grade, the integration notes and the worst paths of the grade's first layouts (runs GE1 and GC1), and its findings are V1 to V5. The grade needed no RTL or floorplan change. The power and area recovery of the grade (release 1.4) was reviewed while its first trials ran and before any of its settings were committed, by a reviewer who had no part in it and was given the requirements, the plan, the integration notes, the proposed changes with the measured breakdown of release 1.3's power, and the CTS trials on release 1.3's placement, and its findings are P1 to P9.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and were given only the requirements and the plan. Each finding below has a concrete failing case. The plan was fixed as shown, and each fix has a test or run that covers it. A second reading of the plan added S1 to S3, and writing the interface added D1. A reading of the routed design added F1 to F6. The RTL change that F1 asked for was reviewed in the same way, by a reviewer who had no part in it and was given only the specification and the change, and its findings are A1 to A3. A reading of release 1.0 added G1 to G5, and a reading of release 1.1 added H1 to H3. The STATUS.IDLE ECO of release 1.2 was reviewed by a reviewer who had no part in it and was given the requirements, the interface description and the ECO plan, and its findings are E1 and E2. The plan of the 1.0 GHz grade (release 1.3) was reviewed before any RTL or floorplan change, by a reviewer who had no part in it and was given the requirements, the interface description, the plan with its section 1.0 GHz grade, the integration notes and the worst paths of the grade's first layouts (runs GE1 and GC1), and its findings are V1 to V5. The grade needed no RTL or floorplan change. The power and area recovery of the grade (release 1.4) was reviewed while its first trials ran and before any of its settings were committed, by a reviewer who had no part in it and was given the requirements, the plan, the integration notes, the proposed changes with the measured breakdown of release 1.3's power, and the CTS trials on release 1.3's placement, and its findings are P1 to P9. The plan of the 32-bit memory derivative (release 1.5) was reviewed before its RTL and floorplan change were committed, by a reviewer who had no part in it and was given the requirements, the interface description, the plan with its section 32-bit memory derivative and the integration notes, and its findings are W1 to W6.
 
 Findings
 --------
@@ -275,8 +275,38 @@ Findings
      - minor
      - make power on the routed grade measures both.
      - make power TOP=cluster_1ghz on the release build.
+   * - W1
+     - Scaled by the current, the top's drop reaches 2.47% against its share of 2.5%, too close for a linear estimate, and the proposed fallback of wider M8 and M9 straps would change the top's M9 supply pins, which a drop-in must keep. Nothing showed on which layer the top's drop lies.
+     - serious
+     - The derivative's top is signed off with each engine at the derivative engine's own measured power, and a fix, if one is needed, goes on the layer of the worst node and keeps the M9 pin shapes and the bump points. The plan calls the macros' power figures the specification's estimates.
+     - Sign-off of cluster_w32, check ir, and make ir-sum TOP=cluster_w32 on both rails.
+   * - W2
+     - An 8.36 µm macro is crossed by only one or two M5 straps of each rail at the 5.4 µm pitch, against three or four on a 256x64 macro, so each crossing carries up to twice the current, and the engine's drop could pass its share of 0.5%. The placed checks only caught a supply pin with no net.
+     - major
+     - The engine's drop was measured before any grid change: 0.280% at 40.44 mW, so the grid stays. The placed level's check now also fails on a macro supply pin that no via of the grid reaches.
+     - Sign-off of engine_w32, check ir (run WE4 and the release run). The placed check's run on a copy with one macro's vias removed, where it fails.
+   * - W3
+     - Release 1.4's tree settings, which the plan took, moved the mean clock arrival at the cluster's port registers from 473, 336 and 257 ps to 560, 392 and 296 ps at SS, TT and FF. A chip tree balanced to release 1.2 would lose up to 87 ps at SS on the result links and up to 39 ps of hold at FF on the candidate inputs, so the derivative would not be a drop-in, for a saving of about 0.5 mW of 164 mW.
+     - major
+     - The derivative keeps release 1.2's trees in the engine and the spine, and takes only the repairs without SLVT, threshold recovery, the tree-order scan walk and the RVT delay cells. Its mean arrival at the port registers must stay within 25 ps of release 1.2's at each corner.
+     - make handoff RELEASE=1.5: the arrival at the port registers at SS, TT and FF against release 1.2's, with a run that must fail. Flat timing of the cluster's ports (make flat-timing TOP=cluster_w32).
+   * - W4
+     - The macros were clocked 15 to 35 ps after their registers in the first runs, against 14 to 23 ps in release 1.2, and with release 1.4's trees the skew over both levels had already reached 74.6 ps, so the margin to 100 ps would shrink. The lag was measured before routing and under settings that the plan then changed.
+     - major
+     - Each macro keeps a leaf buffer of its own, and with release 1.2's tree the macros are clocked 1 ps before to 9 ps after their registers (run WE5). A lag of at most 25 ps at SS is the plan's bound, and the run record gives it on the routed engine at SS and FF.
+     - The run record of the routed engine, and make skew TOP=cluster_w32 over every clk sink of both levels at SS and FF.
+   * - W5
+     - The bank timing table gave hold at FF under a heading of SS and took over release 1.2's numbers without the new lag, so the read and write paths were not derived.
+     - minor
+     - The table gives each item's corner, states that only late checks are derated, adds the lag, and the run record gives the read paths' setup at SS and the hold at the macros' pins at FF.
+     - Sign-off of engine_w32, check slack, mode func at SS and FF.
+   * - W6
+     - The idle share of release 1.2 was given as 6.54% where the plan elsewhere gives release 1.1's 6.53%, and the logic strip east of the bands compared a width with a channel against one without.
+     - minor
+     - Both rows were corrected. 6.54% is release 1.2's figure.
+     - None needed.
 
 Checked and found sound
 -----------------------
 
-The reviewers also checked these and found them sound: the SRAM area of 5,618 µm² and the 109 × 142 µm core at 54%; bank orientation with pins east by mirroring; 219 engine pins on one edge; spine routing (about 414 south wires against about 875 tracks on M5 and M7 in 24 µm); the field widths of the state, configuration, candidate and result words; the rate range from about 1.6 kbit/s to 27 Gbit/s at TICK_SHIFT 10; the SRAM read path (about 0.45 ns of 1.176 ns); port budgets leaving about 600 ps inside; the engine root-gate enable path; 20 scan chains of at most about 1,250 flops; and the cache depth of 16 against at most 9 entries needed. The reviewer of the 1.0 GHz grade found these sound: the cluster's link budgets (495 ps and 435 ps left inside at 1000 ps) and the scan ports' 400 ps in mode func; the engine boundary arithmetic (1000 − 35 − 550 − 50 = 365 ps) and the minimum delays, which do not follow the period; the boundary of both engine pairs, with the engines' registers within 10 ps of the spine's at SS and 4 ps at FF (run GC1); the crossing and reset bounds of 1000 ps in both modes, whose worst path keeps +354.6 ps; skew over both levels (51.5 ps at SS and 25.6 ps at FF in the top's tree, run GC1); hold after upsizing (+14.9 ps in the engine and +13.9 ps at the top at FF); that no pipeline change is needed, with LAT at 16 against 18; static drop near 2.3% summed; and the grade's limits files.
+The reviewers also checked these and found them sound: the SRAM area of 5,618 µm² and the 109 × 142 µm core at 54%; bank orientation with pins east by mirroring; 219 engine pins on one edge; spine routing (about 414 south wires against about 875 tracks on M5 and M7 in 24 µm); the field widths of the state, configuration, candidate and result words; the rate range from about 1.6 kbit/s to 27 Gbit/s at TICK_SHIFT 10; the SRAM read path (about 0.45 ns of 1.176 ns); port budgets leaving about 600 ps inside; the engine root-gate enable path; 20 scan chains of at most about 1,250 flops; and the cache depth of 16 against at most 9 entries needed. The reviewer of the 1.0 GHz grade found these sound: the cluster's link budgets (495 ps and 435 ps left inside at 1000 ps) and the scan ports' 400 ps in mode func; the engine boundary arithmetic (1000 − 35 − 550 − 50 = 365 ps) and the minimum delays, which do not follow the period; the boundary of both engine pairs, with the engines' registers within 10 ps of the spine's at SS and 4 ps at FF (run GC1); the crossing and reset bounds of 1000 ps in both modes, whose worst path keeps +354.6 ps; skew over both levels (51.5 ps at SS and 25.6 ps at FF in the top's tree, run GC1); hold after upsizing (+14.9 ps in the engine and +13.9 ps at the top at FF); that no pipeline change is needed, with LAT at 16 against 18; static drop near 2.3% summed; and the grade's limits files. The reviewer of the derivative found these sound: 5,618 µm² of SRAM in each engine; four pairs of 24.72 µm in the 113.076 µm core; 75 pins a macro and 150 pins on 139 nets in each channel, with the pins 11 M4 tracks apart; 222 M3 and 166 M5 tracks across a channel; the macro's clk to rd_out of 218 ps, its 50 ps checks and its clock pin of 25 fF; 128.9 µW of leakage a macro; 40.7 mW an engine and 164 mW for the cluster; the unchanged latency, throughput, channels and engine port budgets; 5,656 flops an engine on four chains; and the idle share, from which the SRAMs are left out.

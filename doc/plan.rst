@@ -347,3 +347,106 @@ The repairs from the engine's tree on use RVT and LVT cells only, and after the 
 
 The top's scan chains are walked leaf by leaf in the order of the tree after CTS, as the engine's are, and its hold repair may use the RVT delay cells. The top's hold cells fell from 1,913 to 287. In the engine the hold cells rose from 1,161 to 1,255, most of them on the bank inputs, whose clock buffers now come from the smaller cells. At sign-off, hold at FF keeps +14.0 ps in the engine and +13.9 ps at the top, after the ECO's repair to 15 ps on the flow's extraction, and skew over both levels is 74.6 ps at SS and 41.2 ps at FF, against 54.5 and 22.6 ps, because the engine's tree of smaller buffers spreads its registers and banks over 53.4 ps.
 
+
+32-bit memory derivative
+------------------------
+
+The derivative is the cluster for a chip whose memory source offers only 32-bit words. Each 256x64 bank of the engine is built from two ``fakeram7_256x32`` macros of the ASAP7 platform, and the cluster stays a drop-in for the same slot: release 1.2's outline, pins and pin order at both levels, and every target of the specification at 850 MHz. Its function is release 1.2's with STATUS.IDLE synthesized in from the patched RTL, as in the 1.0 GHz grade. It has two levels of its own, ``engine_w32`` and ``cluster_w32``, each with its own constraints, design description, layout settings, build folder and sign-off configuration, so the five levels of releases 1.2 and 1.4 build as before from the same checkout.
+
+Memory organisation
+~~~~~~~~~~~~~~~~~~~
+
+The bank wrapper ``tm_sram_bank`` takes its organisation from the define ``TM_BANK_256X32``, which only the derivative's design descriptions set. Without it the wrapper holds the one 256x64 macro ``u_macro`` as before, and release 1.2's and the grade's netlists do not change.
+
+==================  ==========================  ==========================
+Item                Release 1.2                 Derivative
+==================  ==========================  ==========================
+Macros of a bank    ``u_macro``, 256x64         ``u_macro_lo`` (bits 31:0), ``u_macro_hi`` (bits 63:32), 256x32
+Macro size          16.72 × 42.0 µm             8.36 × 42.0 µm
+Signal pins         139 on M4, 0.144 µm apart   75 on M4, 0.528 µm apart
+Macros              8 an engine, 32 in all      16 an engine, 64 in all
+SRAM area           5,618 µm² an engine         5,618 µm² an engine
+SRAM power          2.5 mW a macro (estimate)   1.5 mW a macro (estimate)
+==================  ==========================  ==========================
+
+The two halves share the bank's address, enable and write enable registers, and each holds one half of the word. Every access reads or writes both halves, so the bank split by level and the access pattern are release 1.2's. The macro's Liberty differs from the 256x64 one only in its word width and area: clk to rd_out is 218 ps, and setup and hold on every input are 50 ps, in a typical-only view. The project's simulation model of the macro is written from its Liberty and LEF pin list, because the kit's model ORs write data into the old word, as the 256x64 one does.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The engine keeps release 1.2's die of 114.156 × 147.960 µm, core of 113.076 × 146.880 µm and pin order on the east edge. The banks keep their bands and order: QS0, QS1, QC0 and QC1 along the north edge and GS, GC, PS and PC along the south edge, west to east. Each bank is a pair. Its low half is mirrored so that its pins face east, its high half is placed as drawn so that its pins face west, and the channel of 8 µm between them holds the bank's address, control and data registers. Pairs stand back to back, 24.72 µm apart, as release 1.2's banks did, and the west pair sits flush with the core edge.
+
+=============================================  ======================  ======================
+Item                                           Release 1.2             Derivative
+=============================================  ======================  ======================
+Bank pitch, west to east                       24.72 µm                24.72 µm
+Channel beside a bank's pins                   8.0 µm, east of it      8.0 µm, between halves
+Rows in a channel, inside the halos            5.84 µm                 5.84 µm
+Pins facing one channel                        139                     150 (139 nets)
+Vertical tracks across a channel, M3 and M5    222 and 166             222 and 166
+Logic strip east of the bands                  14.2 µm, with a channel 14.2 µm
+Placed cells (synthesized area, µm²)           21,934 (3,933.6)        22,164 (3,933.5)
+Utilization with the macros, placed            57.5%                   57.5%
+=============================================  ======================  ======================
+
+A pair faces 150 pins into one channel, 11 more than release 1.2's bank, because the address, enable, write enable and clock reach both halves. The pins of the 256x32 macro stand 0.528 µm apart, 11 M4 tracks, so pin access is easier than on the 256x64 macro with its 0.144 µm. The bank's data leave the channel on M3 and M5 toward the middle band, as before. The macros cut the rows into more segments, so the derivative takes 4,076 tap cells against 3,444. The placer's density is held to 50% over the first 10 µm of the middle band below and above each channel's mouth, where the channel's nets turn. Without that, a wide read mux settled under the mouth of QC1's channel and one M4 edge there overflowed at global route (runs WE1 and WE2), and a lower density over the whole core made it worse (run WE3).
+
+Bank access timing
+~~~~~~~~~~~~~~~~~~
+
+Every path to and from a bank is release 1.2's in logic, and the macro's timing equals the 256x64 macro's. The SRAM view is typical only, so at SS its delays and its setup check get a derate of 10%, as in release 1.2. The constraints derate only the late checks, so hold at the macro's pins is checked at FF against the view's 50 ps.
+
+=============================================  ===========  ===========
+Item (ps)                                      Release 1.2  Derivative
+=============================================  ===========  ===========
+Macro clk to rd_out at SS, derated             240          240
+Setup at the macro's pins at SS, derated       55           55
+Hold at the macro's pins at FF                 50           50
+Macro clock after its bank's registers, SS     14 to 23     −1 to 9
+=============================================  ===========  ===========
+
+The read path runs from rd_out into the cache and the update units, and the write path from the bank's registers and the write data into the macro's pins. A macro clocked after its registers gives the write path that time and takes it from the read path, and hold into the macro needs 50 ps beyond it at FF, which the repairs give with delay cells on the bank inputs, as in release 1.2. The last row is the tree's estimate after CTS (runs E15 and WE5). A macro may lag its registers by at most 25 ps at SS. The run record gives the lag on the routed engine at SS and FF, and the setup slack of the read paths and the hold slack at the macros' pins from the engine's sign-off.
+
+Power, IR drop and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's estimate for a 256x32 macro is 1.5 mW, 24 mW for the sixteen of an engine against 20 mW for the eight 256x64 macros. The sign-off adds this estimate to the power of the macro's typical view, and that view draws the same power per access as the 256x64 one, about 0.95 mW a macro at the workload (run E15), because its tables are equal. An engine therefore draws about 1.5 + 16 × (0.95 + 1.5) = 40.7 mW against 29.07 mW, and the cluster about 164 mW against 117.4 mW, 1.40 times the current.
+
+=============================================  ======  ==================  ==================
+Drop, VDD                                      Limit   Release 1.2 (run)   Derivative, estimate
+=============================================  ======  ==================  ==================
+Engine, from its M6 pins                       0.5%    0.247% (E15)        0.35%
+Top, from the bumps                            2.5%    1.766% (C13)        2.47%
+Both levels summed                             3%      2.013%              2.82%
+=============================================  ======  ==================  ==================
+
+The estimate scales release 1.2's drops by the current. The engine's own drop was measured on the first routed engine: 0.280% at 40.44 mW (run WE4). The sixteen macros of an engine are each crossed by one or two M5 straps of each rail at their 5.4 µm pitch, against three or four for a 256x64 macro, so each crossing carries up to twice the current. The measured drop keeps 0.22 points of the engine's share, so the engine grid stays release 1.2's. The placed level's check fails on a macro supply pin that no via of the grid reaches.
+
+The top's drop is close to its share of 2.5%, so the derivative's sign-off of the top decides whether its grid needs more metal, with each engine at its own measured power. If it does, the fix goes on the layer that holds the worst drop, for example the M7 straps over the engines and their vias to the engines' M6 pins, and keeps the top's M9 pin shapes and the bump points of release 1.2.
+
+The idle share counts standard-cell power only. The derivative adds eight bank clock buffers an engine and the same registers, so its idle share is expected near release 1.2's 6.54%, and a little below it where threshold recovery cuts leakage.
+
+Clock tree
+~~~~~~~~~~
+
+An engine has 16 macro clock pins against 8, and the cluster 64. As in release 1.2 the macros' clock pins are taken off the tree before it is built and hung after it on leaf buffers beside their banks' registers, each macro on a buffer of its own whose cell and place are chosen so that the macro is clocked where its registers are. One buffer for both halves of a pair was tried first (run WE1) and clocked the pair 45 to 60 ps after its registers, because each macro's clock pin loads it with 25 fF. With a buffer each and release 1.2's tree, the macros are clocked 1 ps before to 9 ps after their registers (run WE5). Skew over every clk sink of both levels is held to 100 ps, measured flat.
+
+Settings taken from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative starts from release 1.2's settings and takes those recovery settings of release 1.4 that leave its clock arrival at the cluster's pins as it is.
+
+* Repairs from the engine's tree on use RVT and LVT cells only, and a recovery stage on the routed engine moves LVT and SLVT cells to a slower threshold where every path through them keeps 20 ps of setup slack. This keeps leakage, and with it the idle and SLVT shares, low.
+* At the top, the scan chains are walked in the order of the tree, and hold repair may use the RVT delay cells. These took the grade's top from 1,913 to 287 hold cells.
+
+The trees themselves stay release 1.2's. Release 1.4's tree cells and leaf slew moved the mean clock arrival at the cluster's port registers from 473, 336 and 257 ps at SS, TT and FF (run C13) to 560, 392 and 296 ps (run RC5). A chip tree balanced to release 1.2 would then lose up to 87 ps at SS on the result links, and the tree's power that they save is 0.5 mW of 164 mW. The derivative's mean arrival at the port registers must stay within 25 ps of release 1.2's at each corner, and the hand-off compares it.
+
+Budgets and insertion
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine's port budgets are release 1.2's: 700 ps maximum each way, −20 ps minimum on inputs and −60 ps on outputs, counted from the mean clock arrival at the engine's registers. They rest on the period, the spine's share and the skew allowance, none of which the derivative changes. The engine's insertion delay does change with its tree, and the top balances each engine's clk pin with the insertion of the derivative's own timing view. The flat timing run across both levels then checks every boundary path of all four engines against the routed spine, and the derivative's insertion, budgets and boundary slacks are in the integration notes.
+
+Scan
+~~~~
+
+Scan is release 1.2's: every flop is scanned, each engine has four chains and the spine four, on the same 20 ports. The macros are not on a chain, and the engine's 5,656 flops are the same.
