@@ -13,16 +13,17 @@ CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECK_BUILD := $(CHECK_ROOT)/build
 
 # The top is the released one, with TOP=cluster_eco the top after the
-# functional ECO, or with TOP=cluster_1ghz the 1.0 GHz grade's top, which
-# holds the grade's engine and runs at its period. The last two take the
-# patched RTL and tests, and each has folders of its own.
+# functional ECO, with TOP=cluster_1ghz the 1.0 GHz grade's top, which holds
+# the grade's engine and runs at its period, or with TOP=cluster_w32 the
+# 32-bit memory derivative's top, whose engines hold 256x32 macros. The last
+# three take the patched RTL and tests, and each has folders of its own.
 TOP ?= cluster
 TOP_SUFFIX := $(if $(filter-out cluster,$(TOP)),_$(TOP))
 ifeq ($(TOP),cluster)
 CHECK_DESIGN ?= $(CHECK_ROOT)/design.json
 CHECK_TESTS ?= $(CHECK_ROOT)/tests
-else ifeq ($(TOP),cluster_1ghz)
-CHECK_DESIGN ?= $(CHECK_ROOT)/designs/cluster_1ghz.json
+else ifneq ($(filter cluster_1ghz cluster_w32,$(TOP)),)
+CHECK_DESIGN ?= $(CHECK_ROOT)/designs/$(TOP).json
 CHECK_TESTS ?= $(CHECK_BUILD)/eco/src/tests
 else
 CHECK_DESIGN ?= $(CHECK_ROOT)/eco/design.json
@@ -33,6 +34,11 @@ BLOCK := engine_1ghz
 TOP_SDC := $(CHECK_ROOT)/constraints/cluster_1ghz_func.sdc
 POWER_PERIOD_NS := 1.000
 POWER_WORKLOAD_MOST := 19.80
+else ifeq ($(TOP),cluster_w32)
+BLOCK := engine_w32
+TOP_SDC := $(CHECK_ROOT)/constraints/cluster_w32_func.sdc
+POWER_PERIOD_NS :=
+POWER_WORKLOAD_MOST :=
 else
 BLOCK := engine
 TOP_SDC := $(CHECK_ROOT)/constraints/cluster_func.sdc
@@ -63,11 +69,14 @@ endif
 
 checks: scan scan-fails power power-fails
 
-# Slow-corner Liberty of the three Vt flavours, and the SRAM's
+# Slow-corner Liberty of the three Vt flavours, and the SRAM's, with its
+# simulation model
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
-SRAM_LIB := $(NLDM)/fakeram_256x64.lib
+SRAM := $(if $(filter cluster_w32,$(TOP)),fakeram7_256x32,fakeram_256x64)
+SRAM_LIB := $(NLDM)/$(SRAM).lib
+SRAM_MODEL := $(CHECK_ROOT)/tb/models/$(SRAM).sv
 
 # Cell models without delays, written from the Liberty. Clock gates get
 # none, so tests/scan/clock_gate_cells.sv models them.
@@ -85,8 +94,9 @@ POWER_SIMULATOR := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --timescale 
   --two-state=random:1 --two-state-module tm_cluster
 POWER_ANALYZER := $(LAYPNR) -exit
 
-SCAN_RUN = SIMULATOR="$(SCAN_SIMULATOR)" CELL_MODELS=$(CELL_MODELS) $(CHECK_ROOT)/tests/scan/run_scan.sh
-POWER_RUN = SIMULATOR="$(POWER_SIMULATOR)" ANALYZER="$(POWER_ANALYZER)" CELL_MODELS=$(CELL_MODELS) \
+SCAN_RUN = SIMULATOR="$(SCAN_SIMULATOR)" CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL) \
+  $(CHECK_ROOT)/tests/scan/run_scan.sh
+POWER_RUN = SIMULATOR="$(POWER_SIMULATOR)" ANALYZER="$(POWER_ANALYZER)" CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL) \
   ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
   ENGINE_SPEF=$(ENGINE_SPEF) CLUSTER_SPEF=$(CLUSTER_SPEF) POWER_TREES=$(POWER_TREES) \
   POWER_LIBS="$(CELL_LIBS) $(SRAM_LIB)" POWER_SDC=$(TOP_SDC) POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
@@ -136,11 +146,13 @@ $(POWER_BUILD)/share/workload.power:
 	@echo "checks: FAIL run 'power' first, for the workload's power"; exit 1
 
 # Four-state reset check of the RTL: no control output of the cluster may be
-# unknown once reset has acted, from an unknown start
+# unknown once reset has acted, from an unknown start. The RTL is read with
+# the defines that its design description sets.
 XCHECK_BUILD := $(CHECK_BUILD)/xcheck$(TOP_SUFFIX)
 XCHECK_RTL := $(foreach file,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN)),$(sort $(wildcard $(CHECK_ROOT)/$(file))))
-XCHECK_FILES := $(XCHECK_RTL) $(CHECK_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
-  $(CHECK_ROOT)/tb/models/fakeram_256x64.sv $(CHECK_TESTS)/xcheck/xcheck_cluster.sv
+XCHECK_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(CHECK_DESIGN))
+XCHECK_FILES := $(addprefix +define+,$(XCHECK_DEFINES)) $(XCHECK_RTL) $(CHECK_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(SRAM_MODEL) $(CHECK_TESTS)/xcheck/xcheck_cluster.sv
 XCHECK_SIMULATOR := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps
 
 .PHONY: xcheck xcheck-fails

@@ -10,13 +10,17 @@ SHELL := /bin/bash
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # The top is the released one, with TOP=cluster_eco the top after the
-# functional ECO, or with TOP=cluster_1ghz the 1.0 GHz grade's top with the
-# grade's engine and constraints. The last two have folders of their own.
+# functional ECO, with TOP=cluster_1ghz the 1.0 GHz grade's top with the
+# grade's engine and constraints, or with TOP=cluster_w32 the 32-bit memory
+# derivative's top with its engine, constraints and 256x32 macros. The last
+# three have folders of their own.
 TOP ?= cluster
 FLAT_BUILD := $(FLAT_ROOT)/build/flat_checks$(if $(filter-out cluster,$(TOP)),_$(TOP))
-FLAT_BLOCK := $(if $(filter cluster_1ghz,$(TOP)),engine_1ghz,engine)
-FLAT_SDC_TOP := $(if $(filter cluster_1ghz,$(TOP)),cluster_1ghz,cluster)
+FLAT_BLOCK := $(if $(filter cluster_1ghz cluster_w32,$(TOP)),$(patsubst cluster%,engine%,$(TOP)),engine)
+FLAT_SDC_TOP := $(if $(filter cluster_1ghz cluster_w32,$(TOP)),$(TOP),cluster)
 FLAT_PERIOD := $(if $(filter cluster_1ghz,$(TOP)),1000,1176)
+FLAT_SRAM := $(if $(filter cluster_w32,$(TOP)),fakeram7_256x32,fakeram_256x64)
+FLAT_ENGINE_CONFIG := $(FLAT_ROOT)/flow/$(if $(filter cluster_w32,$(TOP)),engine_w32,engine)/config.mk
 FLAT_ENGINE_BUILD := $(FLAT_ROOT)/build/$(FLAT_BLOCK)
 FLAT_CLUSTER_BUILD := $(FLAT_ROOT)/build/$(TOP)
 FLAT_CLUSTER_RESULTS := $(FLAT_CLUSTER_BUILD)/orfs/results/asap7/cluster/base
@@ -46,10 +50,10 @@ FLAT_COMPARE ?= $(FLAT_ROOT)/build/signoff/$(TOP)/report.json $(FLAT_ROOT)/build
 endif
 
 # Liberty of each corner, as the engine flow lists it, SRAM included
-$(FLAT_BUILD)/libs.mk: $(FLAT_ROOT)/flow/engine/config.mk $(FLAT_ROOT)/tools/flat_checks.mk
+$(FLAT_BUILD)/libs.mk: $(FLAT_ENGINE_CONFIG) $(FLAT_ROOT)/tools/flat_checks.mk
 	@mkdir -p $(@D)
 	MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(FLAT_ROOT)/flow/engine/config.mk WORK_HOME=$(FLAT_BUILD)/orfs \
+	  DESIGN_CONFIG=$(FLAT_ENGINE_CONFIG) WORK_HOME=$(FLAT_BUILD)/orfs \
 	  print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
 	  | sed -e 's/^\([A-Z_]*\): */FLAT_\1 := /' > $@.new
 	mv $@.new $@
@@ -118,8 +122,8 @@ $(FLAT_BUILD)/estimate/tm_engine.spef: $(FLAT_ENGINE_BUILD)/placed.def
 
 $(FLAT_BUILD)/estimate/tm_cluster.spef: $(FLAT_CLUSTER_BUILD)/placed.def $(FLAT_ENGINE_LEF)
 	@mkdir -p $(@D)
-	ESTIMATE_LEFS="$(FLAT_TECH_LEF) $(filter-out %fakeram_256x64.lef,$(FLAT_SC_LEF) $(FLAT_ADDITIONAL_LEFS)) $(FLAT_ENGINE_LEF)" \
-	ESTIMATE_LIBS="$(filter-out %fakeram_256x64.lib,$(FLAT_LIBS_SS)) $(dir $(FLAT_ENGINE_LEF))tm_engine_slow.lib" \
+	ESTIMATE_LEFS="$(FLAT_TECH_LEF) $(filter-out %$(FLAT_SRAM).lef,$(FLAT_SC_LEF) $(FLAT_ADDITIONAL_LEFS)) $(FLAT_ENGINE_LEF)" \
+	ESTIMATE_LIBS="$(filter-out %$(FLAT_SRAM).lib,$(FLAT_LIBS_SS)) $(dir $(FLAT_ENGINE_LEF))tm_engine_slow.lib" \
 	ESTIMATE_DEF=$< ESTIMATE_SDC=$(FLAT_ROOT)/constraints/$(FLAT_SDC_TOP)_func.sdc ESTIMATE_RC=$(FLAT_ESTIMATE_RC) ESTIMATE_SPEF=$@ \
 	  $(FLAT_SESSION) $(FLAT_ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^estimate_spef:' $@.log

@@ -15,11 +15,13 @@ BUILD := $(ROOT)/build/$(LEVEL)
 CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 FUNC_SDC ?= $(ROOT)/constraints/$(LEVEL)_func.sdc
 
-# Take the level's RTL from its design description, in the order given
+# Take the level's RTL from its design description, in the order given,
 DESIGN_JSON ?= $(firstword $(wildcard $(ROOT)/designs/$(LEVEL).json) $(ROOT)/design.json)
 ifeq ($(origin RTL),undefined)
 RTL := $(foreach file,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(sort $(wildcard $(ROOT)/$(file))))
 endif
+# and with the defines that it sets, such as the 32-bit memory derivative's
+DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
 STAMPS := $(BUILD)/stamps
 
 GATESYN ?= gatesyn
@@ -99,7 +101,7 @@ hooks = $(filter-out %/noop.tcl,$(foreach name,$(1),$(CONFIG_$(name))))
 sourced = $(addprefix $(CONFIG_FLOW_SCRIPTS)/,$(shell sed -n 's|^source $$::env(FLOW_SCRIPTS)/||p' $(1) /dev/null))
 
 $(STAMPS)/synth: FORCE
-	$(call note_inputs,$(SYNTH_EFFORT) $(notdir $(RTL)) $(BLACKBOXES) $(CONFIG_SLOW_LIB_FILES) $(CONFIG_LEVEL_DONT_USE_CELLS), \
+	$(call note_inputs,$(SYNTH_EFFORT) $(notdir $(RTL)) $(BLACKBOXES) $(CONFIG_SLOW_LIB_FILES) $(CONFIG_LEVEL_DONT_USE_CELLS) $(DEFINES), \
 	  $(RTL) $(FUNC_SDC) $(ROOT)/tools/synth.tcl)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
@@ -128,6 +130,7 @@ $(NETLIST): $(STAMPS)/synth
 	SYNTH_TOP=$(CONFIG_DESIGN_NAME) \
 	SYNTH_SOURCES="$(RTL)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	SYNTH_DEFINES="$(DEFINES)" \
 	SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(CONFIG_SLOW_LIB_FILES)" \
@@ -183,7 +186,7 @@ $(BUILD)/equiv/passed: $(FUNCTIONAL_VERILOG) $(NETLIST)
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
 	$(GATESYN) ref --top $(CONFIG_DESIGN_NAME) $(addprefix --lib ,$(CONFIG_SLOW_LIB_FILES)) \
-	  $(addprefix --blackbox ,$(BLACKBOXES)) --remove-port scan_out --ignore-assertions \
+	  $(addprefix --blackbox ,$(BLACKBOXES)) $(addprefix -D ,$(DEFINES)) --remove-port scan_out --ignore-assertions \
 	  --findings $(EQUIV)/in/ref.findings -o $(EQUIV)/in/ref.v $(RTL)
 	cp $(FUNCTIONAL_VERILOG) $(EQUIV)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
@@ -306,17 +309,31 @@ $(VIEW_FILES) &: $(RESULTS)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(CONFIG_FLOW_S
 	cp $(SHIFT_SDC) $(VIEW_NAME)_shift.sdc
 	touch $(VIEW_FILES)
 
+# Clock lag of each bank macro behind its bank's registers on the routed
+# level, from the views' parasitics, with a limit in ps at the slow corner
+BANK_LAG_LIMIT ?= 25
+.PHONY: bank-lag
+bank-lag: $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef $(CONFIG_FLOW_SCRIPTS)/bank_clock_lag.tcl
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/bank_clock_lag.tcl RUN_LOG_NAME_STEM=7_bank_lag_slow \
+	  CORNERS=slow LAG_SPEF=$(VIEW_NAME)_slow.spef BANK_LAG_LIMIT=$(BANK_LAG_LIMIT) | grep '^bank_clock_lag'
+	$(ORFS_RUN) run RUN_SCRIPT=$(CONFIG_FLOW_SCRIPTS)/bank_clock_lag.tcl RUN_LOG_NAME_STEM=7_bank_lag_fast \
+	  CORNERS=fast LAG_SPEF=$(VIEW_NAME)_fast.spef BANK_LAG_LIMIT= | grep '^bank_clock_lag'
+
 # Picture of the routed level
 final-image: $(BUILD)/final.png
 $(BUILD)/final.png: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ ROUTED=1 \
 	  $(OPENROAD) -no_init -exit $(CONFIG_FLOW_SCRIPTS)/save_image.tcl
 
-# Floorplan and scan targets of the placed level
+# Floorplan and scan targets of the placed level. The 32-bit memory
+# derivative's levels hold each bank as two macros, and keep the pins of
+# release 1.2's placed level of the same kind.
 CHECK_DEF ?= $(PLACED_DEF)
-CHECK_ABSTRACT ?= $(if $(filter engine engine_1ghz,$(LEVEL)),$(wildcard $(VIEW_NAME).lef))
+CHECK_ABSTRACT ?= $(if $(filter engine engine_1ghz engine_w32,$(LEVEL)),$(wildcard $(VIEW_NAME).lef))
+CHECK_REFERENCE ?= $(if $(filter %_w32,$(LEVEL)),$(ROOT)/build/$(patsubst %_w32,%,$(LEVEL))/placed.def)
 check-floorplan: $(PLACED_DEF)
-	CHECK_LEVEL=$(patsubst %_1ghz,%,$(LEVEL)) CHECK_DEF=$(CHECK_DEF) CHECK_ABSTRACT=$(CHECK_ABSTRACT) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(CONFIG) \
+	CHECK_LEVEL=$(patsubst %_w32,%,$(patsubst %_1ghz,%,$(LEVEL))) CHECK_BANKS=$(if $(filter %_w32,$(LEVEL)),pairs,single) \
+	CHECK_REFERENCE=$(CHECK_REFERENCE) CHECK_DEF=$(CHECK_DEF) CHECK_ABSTRACT=$(CHECK_ABSTRACT) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(CONFIG) \
 	CHECK_CELL_AREA=$$(awk '/^cell_area_um2/ {print $$2}' $(CONFIG_REPORTS_DIR)/floorplan_area.txt) \
 	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 

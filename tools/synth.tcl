@@ -40,7 +40,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     lappend boxes -blackbox $module
   }
 }
-read_rtl -top $top {*}$boxes {*}[setting SYNTH_SOURCES]
+# Defines that the level's design description sets
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $top {*}$boxes {*}$defines {*}[setting SYNTH_SOURCES]
 
 # Time against the functional constraints, which may source the sign-off procedures
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
