@@ -1,5 +1,8 @@
 // Node table bank
 
+// The bank is one 256x64 macro, or, where the design description defines
+// TM_BANK_256X32 (the 32-bit memory derivative), two 256x32 macros.
+
 module tm_sram_bank #(
   parameter int ADDRESS_BITS = 8
 ) (
@@ -32,6 +35,27 @@ module tm_sram_bank #(
 
   // write_data is not registered here. The caller must hold it for the cycle
   // after the write request, when the macro samples it.
+`ifdef TM_BANK_256X32
+  // 32-bit memory derivative: two 256x32 macros side by side, which share
+  // the address, enable and write enable, each holding one half of the word
+  fakeram7_256x32 u_macro_lo (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (8'(address_q)),
+    .wd_in   (write_data[31:0]),
+    .rd_out  (read_data[31:0])
+  );
+
+  fakeram7_256x32 u_macro_hi (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (8'(address_q)),
+    .wd_in   (write_data[63:32]),
+    .rd_out  (read_data[63:32])
+  );
+`else
   fakeram_256x64 u_macro (
     .clk     (clk),
     .ce_in   (enable_q),
@@ -40,6 +64,7 @@ module tm_sram_bank #(
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
+`endif
 
   // Arm the checks once the reset has been held for four cycles. A random
   // start can leave the registered reset high before the first edge, or low
