@@ -88,6 +88,50 @@ if {$open} {
   puts "placed: FAIL $open supply pins without a net"
   incr problems
 }
+# Check that the grid reaches every macro's supply pins with a via on the
+# pins' own layer, inside the macro
+set reached 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    set vias 0
+    foreach swire [[$iterm getNet] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] || [$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax] \
+            || [$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} {
+          continue
+        }
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] in $layers} {
+          incr vias
+        }
+      }
+    }
+    if {$vias == 0} {
+      puts "placed: FAIL [$inst getName] [[$iterm getMTerm] getName] is not reached by the grid"
+      incr problems
+    } else {
+      incr reached
+    }
+  }
+}
+puts "placed: $reached macro supply pins reached by the grid"
+
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     puts "placed: FAIL $net: $message"

@@ -1,0 +1,22 @@
+# Cluster top, 32-bit memory derivative: layout settings
+
+# The views of the derivative's engine, unless the make call names others
+export ENGINE_VIEWS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/engine_w32)
+
+# Take every setting of release 1.2's top, and change below only what the
+# derivative takes from release 1.4's recovery (plan, section 32-bit memory
+# derivative). The spine's trees stay release 1.2's, so that the clock
+# arrival at the port registers stays what the chip was balanced to.
+include $(dir $(lastword $(MAKEFILE_LIST)))../cluster/config.mk
+
+# Walk the spine's chains in the order of the tree after it is built
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cluster_1ghz_post_cts.tcl
+export SCAN_CHAIN_LIST = 16 17 18 19
+export SCAN_CLOCK_PORT = clk pclk
+
+# Hold repair may use the RVT delay cells, as in the engine
+export REPAIR_DONT_USE_CELLS = $(filter-out *xp*_ASAP7*,$(LEVEL_DONT_USE_CELLS)) \
+  A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJI*xp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2*xp*_ASAP7* \
+  XOR2*xp*_ASAP7* HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
+
