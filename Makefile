@@ -17,30 +17,34 @@ DRY_RUN_STOP = if [ -n "$(DRY_RUN)" ]; then echo "$@: not run in a dry run, beca
 
 # Top that the own checks and the hand-off take: the top of the 1.0 GHz
 # grade (release 1.3), with TOP=cluster_eco the 850 MHz top after the
-# STATUS.IDLE ECO (release 1.2), or with TOP=cluster the released one (1.1)
+# STATUS.IDLE ECO (release 1.2), with TOP=cluster the released one (1.1),
+# or with TOP=cluster_w32 the top of the 32-bit memory derivative
 TOP ?= cluster_1ghz
 
 # The engine level under that top, and the top level whose placed layout
 # the floorplan check reads
-BLOCK = $(if $(filter cluster_1ghz,$(TOP)),engine_1ghz,engine)
-PLACED_TOP = $(if $(filter cluster_1ghz,$(TOP)),cluster_1ghz,cluster)
+BLOCK = $(if $(filter cluster_1ghz,$(TOP)),engine_1ghz,$(if $(filter cluster_w32,$(TOP)),engine_w32,engine))
+PLACED_TOP = $(if $(filter cluster_1ghz cluster_w32,$(TOP)),$(TOP),cluster)
 
 # Sign-off configurations that make signoff and make release run: the
-# 850 MHz engine, release 1.1's top and release 1.2's top after the ECO, and
-# the 1.0 GHz grade's engine and top
-SIGNOFF_LEVELS = engine cluster cluster_eco engine_1ghz cluster_1ghz
+# 850 MHz engine, release 1.1's top and release 1.2's top after the ECO, the
+# 1.0 GHz grade's engine and top, and the 32-bit memory derivative's engine
+# and top
+SIGNOFF_LEVELS = engine cluster cluster_eco engine_1ghz cluster_1ghz engine_w32 cluster_w32
 
-.PHONY: all test bench early model synth place engine cluster check-floorplan \
+.PHONY: all test bench early model synth place engine cluster engine-w32 check-floorplan \
   grade-bench engine-1ghz grade-early grade-equiv grade signoff-850 signoff-1ghz check-cells \
-  check-floorplan-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
+  w32-bench w32-early w32-equiv derivative signoff-w32 bank-lag bank-lag-fails arrival arrival-fails \
+  check-floorplan-fails check-floorplan-pins-fails equiv flat-timing skew flat-timing-fails skew-fails vt-share \
   vt-share-fails ir-sum ir-sum-fails scan scan-fails power power-fails power-load-fails xcheck xcheck-fails \
   own-checks signoff release $(addprefix release-,$(SIGNOFF_LEVELS)) handoff handoff-fails check-floorplan-abstract-fails \
-  dependency-cost eco-src eco-bench eco images clean
+  dependency-cost eco-src eco-bench eco images clean model-tests model-tests-fails
 
 all: place
 
 # Tests run by continuous integration
-test: bench eco-bench place equiv early grade-bench grade-early grade-equiv
+test: model-tests model-tests-fails bench eco-bench place equiv early grade-bench grade-early grade-equiv \
+  w32-bench w32-early w32-equiv
 	$(MAKE) check-floorplan check-floorplan-fails xcheck xcheck-fails TOP=cluster_eco
 	@echo "test: all steps passed"
 
@@ -48,6 +52,13 @@ test: bench eco-bench place equiv early grade-bench grade-early grade-equiv
 bench:
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/cluster.bench
+
+# Unit tests of the RAM models, and the 256x32 test on faulty copies of
+# its model under build/faults, where it must fail
+MODEL_MAKE = $(MAKE) --no-print-directory -f tools/models.mk
+
+model-tests model-tests-fails:
+	$(MODEL_MAKE) $@
 
 # Protocol models, run outside continuous integration
 model:
@@ -112,6 +123,63 @@ grade: eco-src
 	$(ENGINE_1GHZ_MAKE) final views final-image
 	$(CLUSTER_1GHZ_MAKE) final final-image power-sources views
 
+# 32-bit memory derivative: the engine (engine_w32) with each bank as two
+# 256x32 macros and the top (cluster_w32) with four instances of it, both
+# synthesized from the patched copy with TM_BANK_256X32, each level with its
+# own settings, constraints, design description and build folder
+ENGINE_W32_MAKE = $(LEVEL_MAKE) LEVEL=engine_w32
+CLUSTER_W32_MAKE = $(LEVEL_MAKE) LEVEL=cluster_w32
+
+w32-bench: eco-src
+	$(SIGNOFF) run signoff/engine_w32.toml --only lock,design,bench --out build/signoff/engine_w32.bench
+	$(SIGNOFF) run signoff/cluster_w32.toml --only lock,design,bench --out build/signoff/cluster_w32.bench
+
+engine-w32: eco-src
+	$(ENGINE_W32_MAKE) place def image
+
+w32-early: engine-w32
+	$(SIGNOFF) run signoff/engine_w32.toml --early build/engine_w32/placed.def \
+	  --out build/signoff/engine_w32.early
+
+w32-equiv: engine-w32
+	$(ENGINE_W32_MAKE) equiv
+
+# Both levels of the derivative to GDS and views, without sign-off
+derivative: eco-src
+	$(ENGINE_W32_MAKE) final views final-image
+	$(CLUSTER_W32_MAKE) final final-image power-sources views
+
+# Clock lag of each of the derivative engine's macros behind its bank's
+# registers on the routed level, at most 25 ps at SS, and the same check
+# with a limit of 0 ps, which must fail
+bank-lag:
+	$(ENGINE_W32_MAKE) bank-lag
+
+bank-lag-fails:
+	@mkdir -p build/faults
+	if $(ENGINE_W32_MAKE) bank-lag BANK_LAG_LIMIT=0 > build/faults/bank_lag.log 2>&1; then \
+	  echo "bank-lag-fails: FAIL the check passed a limit of 0 ps"; exit 1; fi
+	grep -q '^bank_clock_lag: FAIL .* lags its registers by' build/faults/bank_lag.log
+	@echo "bank-lag-fails: the check failed on a limit of 0 ps, as it must"
+
+# Mean clock arrival at the derivative top's port registers against release
+# 1.2's (473, 336 and 257 ps after the clk pin at SS, TT and FF, run C13),
+# within 25 ps, from the log of its hand-off constraints, and the same check
+# against a reference 60 ps later, which must fail
+ARRIVAL_REFERENCE = 473 336 257
+ARRIVAL_CHECK = python3 scripts/check_arrival.py build/cluster_w32/standalone/func.log
+
+arrival: handoff
+	$(ARRIVAL_CHECK) --reference $(ARRIVAL_REFERENCE)
+
+arrival-fails: handoff
+	@mkdir -p build/faults
+	if $(ARRIVAL_CHECK) --reference $(foreach value,$(ARRIVAL_REFERENCE),$$(($(value) + 60))) \
+	    > build/faults/arrival.log; then \
+	  echo "arrival-fails: FAIL the check passed a reference 60 ps later"; exit 1; fi
+	grep -q '^check_arrival: FAIL 3 corners' build/faults/arrival.log
+	@echo "arrival-fails: the check failed on a reference 60 ps later, as it must"
+
 # Levels through synthesis and global placement
 synth:
 	$(LEVEL_MAKE) LEVEL=engine synth
@@ -139,21 +207,38 @@ equiv: engine
 # Floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(if $(filter cluster_1ghz,$(TOP)),eco-src,place)
+# The 32-bit memory derivative's engine and top must keep the pins of
+# release 1.2's, so its check also needs release 1.2's placed levels
+check-floorplan: $(if $(filter cluster_1ghz,$(TOP)),eco-src,$(if $(filter cluster_w32,$(TOP)),eco-src) place)
 	$(LEVEL_MAKE) LEVEL=$(BLOCK) check-floorplan
 	$(LEVEL_MAKE) LEVEL=$(PLACED_TOP) check-floorplan
 
-# Show the floorplan check failing on a placed engine with one bank turned
-check-floorplan-fails: $(if $(filter cluster_1ghz,$(TOP)),engine-1ghz,engine)
-	scripts/floorplan_fault.sh build/$(BLOCK)/placed.def build/faults/fault$(TOP_FAULT).def
-	if $(LEVEL_MAKE) LEVEL=$(BLOCK) check-floorplan CHECK_DEF=build/faults/fault$(TOP_FAULT).def; then \
+# Show the floorplan check failing on a placed engine with one bank turned,
+# in the 32-bit memory derivative one half of a bank
+FLOORPLAN_FAULT = build/faults/fault$(TOP_FAULT)
+
+check-floorplan-fails: $(if $(filter cluster_1ghz,$(TOP)),engine-1ghz,$(if $(filter cluster_w32,$(TOP)),engine-w32 place,engine))
+	scripts/floorplan_fault.sh build/$(BLOCK)/placed.def $(FLOORPLAN_FAULT).def
+	if $(LEVEL_MAKE) LEVEL=$(BLOCK) check-floorplan CHECK_DEF=$(FLOORPLAN_FAULT).def | tee $(FLOORPLAN_FAULT).log; then \
 	  echo "check-floorplan-fails: FAIL the check passed a turned bank"; exit 1; fi
+	grep -q 'FAIL .* is R0, expected MY' $(FLOORPLAN_FAULT).log
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
+
+# Show the derivative's pin check failing on a copy of its placed engine
+# with req_valid one M4 track (48 nm) north, which keeps the pin order
+PINS_FAULT = build/faults/moved_pin_w32
+
+check-floorplan-pins-fails: engine-w32 place
+	scripts/floorplan_fault.sh --move-pin build/engine_w32/placed.def $(PINS_FAULT).def req_valid 48
+	if $(LEVEL_MAKE) LEVEL=engine_w32 check-floorplan CHECK_DEF=$(PINS_FAULT).def | tee $(PINS_FAULT).log; then \
+	  echo "check-floorplan-pins-fails: FAIL the check passed a moved pin"; exit 1; fi
+	grep -q 'FAIL DEF pin req_valid is' $(PINS_FAULT).log
+	@echo "check-floorplan-pins-fails: the check failed on the moved pin, as it must"
 
 # Show the floorplan check failing on the built engine abstract with clk and
 # rst_n swapped. It needs the engine's views (make handoff or make signoff).
 ABSTRACT_FAULT = build/faults/swapped$(TOP_FAULT)
-TOP_FAULT = $(if $(filter cluster_1ghz,$(TOP)),_1ghz)
+TOP_FAULT = $(if $(filter cluster_1ghz,$(TOP)),_1ghz,$(if $(filter cluster_w32,$(TOP)),_w32))
 
 check-floorplan-abstract-fails:
 	scripts/floorplan_fault.sh --swap-pins build/$(BLOCK)/tm_engine.lef $(ABSTRACT_FAULT).lef clk rst_n
@@ -175,10 +260,14 @@ VT_SHARE = python3 scripts/check_vt_share.py --block build/$(BLOCK)/final.def --
 vt-share:
 	$(VT_SHARE)
 
+# The 32-bit memory derivative keeps SLVT out of its repairs, which leaves
+# its flat share under 1%, so its run that must fail takes a limit of 0.1%
+VT_SHARE_FAULT_LIMIT = $(if $(filter cluster_w32,$(TOP)),0.1,1)
+
 vt-share-fails:
 	@mkdir -p build/flat_checks
-	if $(VT_SHARE) --limit 1 | tee build/flat_checks/vt_share_fails$(TOP_FAULT).log; then \
-	  echo "vt-share-fails: FAIL the check passed a limit of 1%"; exit 1; fi
+	if $(VT_SHARE) --limit $(VT_SHARE_FAULT_LIMIT) | tee build/flat_checks/vt_share_fails$(TOP_FAULT).log; then \
+	  echo "vt-share-fails: FAIL the check passed a limit of $(VT_SHARE_FAULT_LIMIT)%"; exit 1; fi
 	grep -q '^check_vt_share: FAIL flat SLVT' build/flat_checks/vt_share_fails$(TOP_FAULT).log
 
 # Sum of both levels' static drop per rail, from the two sign-off runs
@@ -197,27 +286,31 @@ ir-sum-fails:
 # Scan shift through every chain, and idle power against the workload's
 CHECK_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk TOP=$(TOP)
 
-scan scan-fails power power-fails power-load-fails xcheck xcheck-fails: $(if $(filter cluster_eco cluster_1ghz,$(TOP)),eco-src)
+scan scan-fails power power-fails power-load-fails xcheck xcheck-fails: $(if $(filter cluster_eco cluster_1ghz cluster_w32,$(TOP)),eco-src)
 	$(CHECK_MAKE) $@
 
 # Own checks of the targets that sign-off does not measure
 own-checks:
 	$(MAKE) -k check-floorplan flat-timing skew vt-share ir-sum scan power xcheck handoff \
 	  check-floorplan-fails check-floorplan-abstract-fails flat-timing-fails skew-fails \
-	  vt-share-fails ir-sum-fails scan-fails power-fails power-load-fails xcheck-fails handoff-fails
+	  vt-share-fails ir-sum-fails scan-fails power-fails power-load-fails xcheck-fails handoff-fails \
+	  $(if $(filter cluster_w32,$(TOP)),check-floorplan-pins-fails bank-lag bank-lag-fails arrival arrival-fails)
 
 # Every level from the RTL to GDS, the sign-off command at each level, the
 # STATUS.IDLE ECO on the routed top with its own sign-off configuration, the
-# own checks on the top after the ECO, and then the 1.0 GHz grade's two
-# levels, their sign-off and the own checks on the grade's top. Outside
-# continuous integration; a failure is the next work.
+# own checks on the top after the ECO, the 1.0 GHz grade's two levels, their
+# sign-off and the own checks on the grade's top, and the same for the 32-bit
+# memory derivative. Release 1.2's levels run in one half and the grade's and
+# the derivative's, one after the other, in the other, each half on CORES
+# threads. Outside continuous integration; a failure is the next work.
 signoff: eco-src check-cells
 	@$(DRY_RUN_STOP); \
 	failed=""; \
 	( $(MAKE) signoff-850 2>&1 | sed -u 's/^/[850 MHz] /' ) & first=$$!; \
-	( $(MAKE) signoff-1ghz 2>&1 | sed -u 's/^/[1.0 GHz] /' ) & second=$$!; \
+	( status=0; $(MAKE) signoff-1ghz 2>&1 | sed -u 's/^/[1.0 GHz] /' || status=1; \
+	  $(MAKE) signoff-w32 2>&1 | sed -u 's/^/[32-bit] /' || status=1; exit $$status ) & second=$$!; \
 	wait $$first || failed="$$failed signoff-850"; \
-	wait $$second || failed="$$failed signoff-1ghz"; \
+	wait $$second || failed="$$failed signoff-1ghz-or-w32"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
 	    build/signoff/$$level/report.json 2>/dev/null || echo missing); \
@@ -227,9 +320,9 @@ signoff: eco-src check-cells
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration SIGNOFF PASS and every own check passed"
 
-# The two halves of make signoff, which share only the patched copy and the
-# cell models and run side by side, each line marked with its half: release
-# 1.2's three configurations, and the 1.0 GHz grade's two
+# The parts of make signoff, which share only the patched copy and the cell
+# models, each line marked with its part: release 1.2's three
+# configurations, the 1.0 GHz grade's two and the derivative's two
 signoff-850:
 	@$(DRY_RUN_STOP); \
 	failed=""; \
@@ -254,6 +347,17 @@ signoff-1ghz:
 	if [ -n "$$failed" ]; then echo "signoff-1ghz: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff-1ghz: the grade's levels built, signed off and checked"
 
+signoff-w32:
+	@$(DRY_RUN_STOP); \
+	failed=""; \
+	{ $(MAKE) eco-src && $(ENGINE_W32_MAKE) final views final-image; } || failed="$$failed engine_w32-layout"; \
+	$(SIGNOFF) run signoff/engine_w32.toml --out build/signoff/engine_w32 -j $(CORES) || failed="$$failed engine_w32-signoff"; \
+	$(CLUSTER_W32_MAKE) final final-image power-sources views || failed="$$failed cluster_w32-layout"; \
+	$(SIGNOFF) run signoff/cluster_w32.toml --out build/signoff/cluster_w32 -j $(CORES) || failed="$$failed cluster_w32-signoff"; \
+	$(MAKE) own-checks TOP=cluster_w32 || failed="$$failed own-checks-w32"; \
+	if [ -n "$$failed" ]; then echo "signoff-w32: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff-w32: the derivative's levels built, signed off and checked"
+
 # Cell models of the scan and power checks, built once ahead of both halves
 check-cells:
 	$(CHECK_MAKE) $(CURDIR)/build/check_cells/cells.v
@@ -269,14 +373,15 @@ $(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
 
 # Hand-off views of the engine and the top, built by the same stages as in
 # sign-off and collected under build/handoff/RELEASE: release 1.4 takes the
-# 1.0 GHz grade's engine and top, RELEASE=1.2 the 850 MHz engine and the top
-# after the STATUS.IDLE ECO, and RELEASE=1.1 the released top without it.
-# Release 1.3's grade is built from its own commit, 6a0f391, because release
-# 1.4 changed the grade's layout settings. After make signoff it only writes
-# the constraints and collects.
-RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,$(if $(filter cluster_eco,$(TOP)),1.2,1.4))
-HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),cluster,$(if $(filter 1.2,$(RELEASE)),cluster_eco,cluster_1ghz))
-HANDOFF_BLOCK = $(if $(filter 1.4,$(RELEASE)),engine_1ghz,engine)
+# 1.0 GHz grade's engine and top, RELEASE=1.5 the 32-bit memory derivative's
+# engine and top, RELEASE=1.2 the 850 MHz engine and the top after the
+# STATUS.IDLE ECO, and RELEASE=1.1 the released top without it. Release
+# 1.3's grade is built from its own commit, 6a0f391, because release 1.4
+# changed the grade's layout settings. After make signoff it only writes the
+# constraints and collects.
+RELEASE ?= $(if $(filter cluster,$(TOP)),1.1,$(if $(filter cluster_eco,$(TOP)),1.2,$(if $(filter cluster_w32,$(TOP)),1.5,1.4)))
+HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),cluster,$(if $(filter 1.2,$(RELEASE)),cluster_eco,$(if $(filter 1.5,$(RELEASE)),cluster_w32,cluster_1ghz)))
+HANDOFF_BLOCK = $(if $(filter 1.4,$(RELEASE)),engine_1ghz,$(if $(filter 1.5,$(RELEASE)),engine_w32,engine))
 HANDOFF = build/handoff/$(RELEASE)
 HANDOFF_CHECK = python3 scripts/check_handoff.py
 
@@ -299,16 +404,16 @@ handoff_sdc = mkdir -p build/$(1)/standalone; \
 	  HANDOFF_LIBS_fast="$(call handoff_setting,$(1),FAST_LIB_FILES)" \
 	  HANDOFF_SPEF_slow=build/$(1)/tm_$(2)_slow.spef HANDOFF_SPEF_typical=build/$(1)/tm_$(2)_typical.spef \
 	  HANDOFF_SPEF_fast=build/$(1)/tm_$(2)_fast.spef HANDOFF_DEF=build/$(1)/final.def \
-	  HANDOFF_SDC=constraints/$(if $(filter %_1ghz,$(1)),$(1),$(2))_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(2)_$$mode.sdc \
+	  HANDOFF_SDC=constraints/$(if $(filter %_1ghz %_w32,$(1)),$(1),$(2))_$$mode.sdc HANDOFF_OUT=build/$(1)/standalone/tm_$(2)_$$mode.sdc \
 	    $(HANDOFF_SDC) 2>&1 | tee build/$(1)/standalone/$$mode.log | grep -E '^(handoff_sdc|Error)' || exit 1; \
 	done
 
-handoff: $(if $(filter cluster_eco cluster_1ghz,$(HANDOFF_TOP)),eco-src)
-	@case "$(RELEASE)" in 1.1|1.2|1.4) ;; \
+handoff: $(if $(filter cluster_eco cluster_1ghz cluster_w32,$(HANDOFF_TOP)),eco-src)
+	@case "$(RELEASE)" in 1.1|1.2|1.4|1.5) ;; \
 	  1.3) echo "handoff: FAIL release 1.3 is built from its own commit, 6a0f391"; exit 1 ;; \
-	  *) echo "handoff: FAIL no release $(RELEASE) here; give 1.4, 1.2 or 1.1"; exit 1 ;; esac
+	  *) echo "handoff: FAIL no release $(RELEASE) here; give 1.5, 1.4, 1.2 or 1.1"; exit 1 ;; esac
 	$(LEVEL_MAKE) LEVEL=$(HANDOFF_BLOCK) final views
-	$(if $(filter cluster_1ghz,$(HANDOFF_TOP)),$(CLUSTER_1GHZ_MAKE),$(LEVEL_MAKE) LEVEL=cluster) final views
+	$(LEVEL_MAKE) LEVEL=$(patsubst cluster_eco,cluster,$(HANDOFF_TOP)) final views
 	$(if $(filter cluster_eco,$(HANDOFF_TOP)),$(ECO_MAKE) final views)
 	@$(call handoff_sdc,$(HANDOFF_BLOCK),engine)
 	@$(call handoff_sdc,$(HANDOFF_TOP),cluster)
@@ -363,5 +468,6 @@ images:
 	  IMAGE_WIDTH=400 $(IMAGE_RUN) scripts/readme_image.tcl
 
 clean:
-	rm -rf build/engine build/cluster build/cluster_eco build/engine_1ghz build/cluster_1ghz build/eco build/signoff \
-	  build/faults build/handoff build/images
+	rm -rf build/engine build/cluster build/cluster_eco build/engine_1ghz build/cluster_1ghz build/engine_w32 \
+	  build/cluster_w32 build/eco build/signoff \
+	  build/faults build/handoff build/images build/model_tests

@@ -10,6 +10,17 @@ foreach name {CHECK_LEVEL CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
 set level $::env(CHECK_LEVEL)
 set failures 0
 
+# Banks of one 256x64 macro (single), or of two 256x32 macros (pairs) as in
+# the 32-bit memory derivative
+set bank_layout single
+if {[info exists ::env(CHECK_BANKS)] && $::env(CHECK_BANKS) ne ""} {
+  set bank_layout $::env(CHECK_BANKS)
+}
+if {$bank_layout ni {single pairs}} {
+  puts "CHECK FAIL: CHECK_BANKS is '$bank_layout', give single or pairs"
+  exit 1
+}
+
 proc fail {message} {
   global failures
   puts "  FAIL $message"
@@ -269,6 +280,294 @@ proc check_chains {chains} {
   }
 }
 
+# Database units in um
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# West and east ends of a macro's signal pins
+proc pin_span {inst} {
+  set x0 ""
+  set x1 ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    set box [$iterm getBBox]
+    if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+    if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+  }
+  return [list [um $x0] [um $x1]]
+}
+
+# Check the banks of the 32-bit memory derivative. Each bank is a pair of
+# 256x32 macros, the low half mirrored to the west and the high half as drawn
+# to the east, so that both halves' pins face one channel between them. The
+# pairs stand back to back in release 1.2's bands and bank order.
+proc check_bank_pairs {macros} {
+  global core
+  set master_name fakeram7_256x32
+  set bands {
+    north {qs0 qs1 qc0 qc1}
+    south {gs gc ps pc}
+  }
+
+  # Refuse any count or master but the plan's, and name what was found
+  set found [dict create]
+  set insts [dict create]
+  foreach inst $macros {
+    dict lappend found [[$inst getMaster] getName] [$inst getName]
+    dict set insts [$inst getName] $inst
+  }
+  if {[llength $macros] != 16 || [dict keys $found] ne [list $master_name]} {
+    set summary {}
+    dict for {name names} $found {
+      lappend summary "[llength $names] of $name ([join [lsort $names] {, }])"
+    }
+    if {![llength $summary]} {
+      set summary none
+    }
+    fail "[llength $macros] macros, expected 16 of $master_name, found [join $summary {; }]"
+    return
+  }
+  pass "16 macros of $master_name"
+
+  foreach {band banks} $bands {
+    set placed {}
+    set previous_east ""
+    foreach bank $banks {
+
+      # Find both halves
+      set pair {}
+      foreach half {lo hi} {
+        set matches [lsearch -all -inline -glob [dict keys $insts] "*u_bank_${bank}?u_macro_$half"]
+        if {[llength $matches] != 1} {
+          fail "bank $bank half $half matches [llength $matches] macros"
+        } else {
+          lappend pair [dict get $insts [lindex $matches 0]]
+        }
+      }
+      if {[llength $pair] != 2} {
+        set previous_east ""
+        continue
+      }
+      lassign $pair lo hi
+      set lo_box [$lo getBBox]
+      set hi_box [$hi getBBox]
+      set before $::failures
+
+      # Orientation of each half
+      foreach inst $pair want {MY R0} side {east west} {
+        if {[$inst getOrient] ne $want} {
+          fail "[$inst getName] is [$inst getOrient], expected $want (pins $side)"
+        }
+      }
+
+      # Both halves on one row, against the band's core edge
+      if {[$lo_box yMin] != [$hi_box yMin]} {
+        fail "bank $bank halves at y [format %.3f [um [$lo_box yMin]]] and [format %.3f [um [$hi_box yMin]]], expected the same y"
+      }
+      if {$band eq "north" && abs([um [$lo_box yMax]] - [um [$core yMax]]) > 0.5} {
+        fail "bank $bank top edge at [format %.2f [um [$lo_box yMax]]], not on the core's north edge"
+      }
+      if {$band eq "south" && abs([um [$lo_box yMin]] - [um [$core yMin]]) > 0.5} {
+        fail "bank $bank bottom edge at [format %.2f [um [$lo_box yMin]]], not on the core's south edge"
+      }
+
+      # Low half to the west, with the channel between the halves
+      set channel [expr {[um [$hi_box xMin]] - [um [$lo_box xMax]]}]
+      if {$channel < 0} {
+        fail "bank $bank u_macro_lo is not west of u_macro_hi"
+      } elseif {$channel < 6.0 || $channel > 12.0} {
+        fail "bank $bank channel between its halves is [format %.2f $channel] um, planned about 8"
+      }
+
+      # Pins of both halves on the channel's two sides
+      lassign [pin_span $lo] lo_pins_west lo_pins_east
+      lassign [pin_span $hi] hi_pins_west hi_pins_east
+      if {abs($lo_pins_west - [um [$lo_box xMax]]) > 0.1} {
+        fail "bank $bank u_macro_lo pins reach [format %.2f $lo_pins_west] um, not only its east edge at [format %.2f [um [$lo_box xMax]]]"
+      }
+      if {abs($hi_pins_east - [um [$hi_box xMin]]) > 0.1} {
+        fail "bank $bank u_macro_hi pins reach [format %.2f $hi_pins_east] um, not only its west edge at [format %.2f [um [$hi_box xMin]]]"
+      }
+
+      # Pairs back to back
+      if {$previous_east ne "" && abs([um [$lo_box xMin]] - $previous_east) > 0.05} {
+        fail "bank $bank starts [format %.2f [expr {[um [$lo_box xMin]] - $previous_east}]] um from the previous pair, expected back to back"
+      }
+      set previous_east [um [$hi_box xMax]]
+      lappend placed [list [um [$lo_box xMin]] $bank]
+
+      if {$::failures == $before} {
+        pass [format "bank %-3s lo MY and hi R0 at y %.3f, channel %.2f um, pins facing it" $bank [um [$lo_box yMin]] $channel]
+      }
+    }
+
+    # Bank order west to east
+    set order [lmap entry [lsort -real -index 0 $placed] {lindex $entry 1}]
+    if {$order ne $banks} {
+      fail "$band band west to east is {$order}, expected {$banks}"
+    } else {
+      pass "$band band west to east is {$order}"
+    }
+  }
+}
+
+# Pin shapes as {layer x0 y0 x1 y1} in um from the die's lower-left corner,
+# sorted, in a dictionary by pin name
+proc shape {layer x0 y0 x1 y1 units} {
+  return [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] \
+    [expr {$x1 / double($units)}] [expr {$y1 / double($units)}]]
+}
+
+# Pins of the layout read
+proc block_pins {block} {
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pins [dict create]
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [shape [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] \
+          [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}] $units]
+      }
+    }
+    dict set pins [$bterm getName] [lsort $shapes]
+  }
+  return $pins
+}
+
+# Pins of a cell view
+proc master_pins {master} {
+  set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set pins [dict create]
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $units]
+      }
+    }
+    dict set pins [$mterm getName] [lsort $shapes]
+  }
+  return $pins
+}
+
+# Turn a point of a pin shape by the pin's orientation
+proc turn {orient x y} {
+  switch -- $orient {
+    N { return [list $x $y] }
+    S { return [list [expr {-$x}] [expr {-$y}]] }
+    W { return [list [expr {-$y}] $x] }
+    E { return [list $y [expr {-$x}]] }
+    FN { return [list [expr {-$x}] $y] }
+    FS { return [list $x [expr {-$y}]] }
+    FW { return [list $y $x] }
+    FE { return [list [expr {-$y}] [expr {-$x}]] }
+  }
+  error "unknown pin orientation $orient"
+}
+
+# Read the pins of another level's DEF from its text, which needs none of
+# that level's cell views
+proc def_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text $start]
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)} $text -> units]
+      || ![regexp {DIEAREA\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)} $text -> die_x die_y]
+      || $start < 0 || $end < 0} {
+    error "no units, die area or pins in $path"
+  }
+  set section [string range $text [string first ";" $text $start]+1 $end]
+  set pins [dict create]
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} { continue }
+    set shapes {}
+    set layers {}
+    foreach part [split $entry +] {
+      if {[regexp {^\s*LAYER\s+(\S+)[^(]*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)} $part -> layer x0 y0 x1 y1]} {
+        lappend layers [list $layer $x0 $y0 $x1 $y1]
+      } elseif {[regexp {^\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s+(\S+)} $part -> x y orient]} {
+        foreach item $layers {
+          lassign $item layer x0 y0 x1 y1
+          lassign [turn $orient $x0 $y0] ax ay
+          lassign [turn $orient $x1 $y1] bx by
+          lappend shapes [shape $layer [expr {min($ax, $bx) + $x - $die_x}] [expr {min($ay, $by) + $y - $die_y}] \
+            [expr {max($ax, $bx) + $x - $die_x}] [expr {max($ay, $by) + $y - $die_y}] $units]
+        }
+        set layers {}
+      }
+    }
+    dict set pins $name [lsort $shapes]
+  }
+  return $pins
+}
+
+# Names of the pins along the edges, north to south and west to east
+proc pin_sequence {pins} {
+  set centers {}
+  dict for {name shapes} $pins {
+    if {![llength $shapes]} { continue }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    lappend centers [list [expr {($y0 + $y1) / 2}] [expr {($x0 + $x1) / 2}] $name]
+  }
+  set centers [lsort -real -index 1 $centers]
+  return [lmap entry [lsort -real -decreasing -index 0 $centers] {lindex $entry 2}]
+}
+
+# Compare pins with release 1.2's: name, layer, shapes and order
+proc compare_pins {what pins reference} {
+  set differences {}
+  foreach name [lsort -dictionary [dict keys $reference]] {
+    if {![dict exists $pins $name]} {
+      lappend differences "$what has no pin $name"
+      continue
+    }
+    set shapes [dict get $pins $name]
+    set wanted [dict get $reference $name]
+    if {[llength $shapes] != [llength $wanted]} {
+      lappend differences "$what pin $name has [llength $shapes] shapes, release 1.2 [llength $wanted]"
+      continue
+    }
+    foreach have $shapes want $wanted {
+      if {$have ne $want} {
+        lappend differences "$what pin $name is {$have}, release 1.2 {$want}"
+        break
+      }
+    }
+  }
+  foreach name [lsort -dictionary [dict keys $pins]] {
+    if {![dict exists $reference $name]} {
+      lappend differences "$what pin $name is not in release 1.2"
+    }
+  }
+  foreach difference [lrange $differences 0 3] {
+    fail $difference
+  }
+  if {[llength $differences] > 4} {
+    fail "$what: [llength $differences] pins differ from release 1.2"
+  }
+  if {![llength $differences]} {
+    pass "$what: all [dict size $pins] pins have release 1.2's names, layers and shapes"
+  }
+
+  set order [pin_sequence $pins]
+  set wanted [pin_sequence $reference]
+  if {$order ne $wanted} {
+    set index 0
+    while {[lindex $order $index] eq [lindex $wanted $index]} {
+      incr index
+    }
+    fail "$what order differs from release 1.2 at position [expr {$index + 1}]: [lindex $order $index], release 1.2 [lindex $wanted $index]"
+  } else {
+    pass "$what in release 1.2's order"
+  }
+}
+
 # Engine targets
 if {$level eq "engine"} {
   puts "outline and utilization"
@@ -295,44 +594,48 @@ if {$level eq "engine"} {
   }
 
   puts "macros"
-  if {[llength $macros] != 8} {
-    fail "[llength $macros] macros, expected 8"
-  }
-  set north {}
-  set south {}
-  foreach inst $macros {
-    set name [$inst getName]
-    set orient [$inst getOrient]
-    if {$orient ne "MY"} {
-      fail "$name is $orient, expected MY (pins east)"
+  if {$bank_layout eq "pairs"} {
+    check_bank_pairs $macros
+  } else {
+    if {[llength $macros] != 8} {
+      fail "[llength $macros] macros, expected 8"
     }
-    set box [$inst getBBox]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    if {[regexp {u_bank_q} $name]} {
-      lappend north [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $name]
-      if {abs($y1 - [$core yMax] / double($dbu)) > 0.5} {
-        fail "$name top edge at [format %.2f $y1], not on the core's north edge"
+    set north {}
+    set south {}
+    foreach inst $macros {
+      set name [$inst getName]
+      set orient [$inst getOrient]
+      if {$orient ne "MY"} {
+        fail "$name is $orient, expected MY (pins east)"
       }
-    } else {
-      lappend south [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $name]
-      if {abs($y0 - [$core yMin] / double($dbu)) > 0.5} {
-        fail "$name bottom edge at [format %.2f $y0], not on the core's south edge"
-      }
-    }
-  }
-  foreach band [list $north $south] band_name {north south} {
-    set band [lsort -real -index 0 $band]
-    if {[llength $band] != 4} {
-      fail "$band_name band holds [llength $band] banks, expected 4"
-      continue
-    }
-    for {set i 1} {$i < 4} {incr i} {
-      set gap [expr {[lindex $band $i 0] - [lindex $band [expr {$i - 1}] 1]}]
-      if {$gap < 6.0 || $gap > 12.0} {
-        fail "$band_name channel before [lindex $band $i 2] is [format %.2f $gap] um, planned about 8"
+      set box [$inst getBBox]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      if {[regexp {u_bank_q} $name]} {
+        lappend north [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $name]
+        if {abs($y1 - [$core yMax] / double($dbu)) > 0.5} {
+          fail "$name top edge at [format %.2f $y1], not on the core's north edge"
+        }
       } else {
-        pass "$band_name channel before [lindex $band $i 2] is [format %.2f $gap] um"
+        lappend south [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $name]
+        if {abs($y0 - [$core yMin] / double($dbu)) > 0.5} {
+          fail "$name bottom edge at [format %.2f $y0], not on the core's south edge"
+        }
+      }
+    }
+    foreach band [list $north $south] band_name {north south} {
+      set band [lsort -real -index 0 $band]
+      if {[llength $band] != 4} {
+        fail "$band_name band holds [llength $band] banks, expected 4"
+        continue
+      }
+      for {set i 1} {$i < 4} {incr i} {
+        set gap [expr {[lindex $band $i 0] - [lindex $band [expr {$i - 1}] 1]}]
+        if {$gap < 6.0 || $gap > 12.0} {
+          fail "$band_name channel before [lindex $band $i 2] is [format %.2f $gap] um, planned about 8"
+        } else {
+          pass "$band_name channel before [lindex $band $i 2] is [format %.2f $gap] um"
+        }
       }
     }
   }
@@ -456,6 +759,26 @@ if {$level eq "cluster"} {
   }
 
   check_chains {16 17 18 19}
+}
+
+# Pins of the 32-bit memory derivative against release 1.2's placed level
+if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+  puts "release 1.2 pins"
+  set reference $::env(CHECK_REFERENCE)
+  if {![file exists $reference]} {
+    fail "missing release 1.2 layout $reference, which make place builds"
+  } elseif {[catch {def_pins $reference} reference_pins]} {
+    fail "cannot read the pins of $reference: $reference_pins"
+  } else {
+    puts "  release 1.2 layout $reference, [dict size $reference_pins] pins"
+    compare_pins "DEF" [block_pins $block] $reference_pins
+    if {$level eq "engine" && [info exists ::env(CHECK_ABSTRACT)] && [file exists $::env(CHECK_ABSTRACT)]} {
+      set master [[ord::get_db] findMaster [$block getName]]
+      if {$master ne "NULL"} {
+        compare_pins "abstract" [master_pins $master] $reference_pins
+      }
+    }
+  }
 }
 
 if {$failures > 0} {

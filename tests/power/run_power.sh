@@ -34,8 +34,10 @@ WORKLOAD_REPORT=${WORKLOAD_REPORT:-}
 # The clk period of both runs in ns, where it is not the benches' 1.176
 POWER_PERIOD_NS=${POWER_PERIOD_NS:-}
 PERIOD_PLUSARGS=${POWER_PERIOD_NS:++period_ns=$POWER_PERIOD_NS}
+# The SRAM model, where it is not the 256x64 macro's
+SRAM_MODEL=${SRAM_MODEL:-tb/models/fakeram_256x64.sv}
 for file in $CELL_MODELS $ENGINE_NETLIST $CLUSTER_NETLIST $POWER_LIBS $POWER_SDC $ENGINE_SPEF $CLUSTER_SPEF \
-    rtl/tm_pkg.sv tests/scan/clock_gate_cells.sv tb/models/fakeram_256x64.sv tb/tm_ref_model.sv tb/tb_cluster.sv \
+    rtl/tm_pkg.sv tests/scan/clock_gate_cells.sv "$SRAM_MODEL" tb/tm_ref_model.sv tb/tb_cluster.sv \
     tests/power/power_idle_tb.sv tests/power/power_capture.sv tests/power/power_report.tcl; do
   [ -s "$file" ] || fail "missing input $file"
 done
@@ -55,7 +57,7 @@ simulate() {
     echo rtl/tm_pkg.sv
     printf '%s\n' $CELL_MODELS
     echo tests/scan/clock_gate_cells.sv
-    echo tb/models/fakeram_256x64.sv
+    echo "$SRAM_MODEL"
     echo "$ENGINE_NETLIST"
     echo "$CLUSTER_NETLIST"
     if [ "$bench" = tb_cluster ]; then

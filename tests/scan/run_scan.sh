@@ -30,10 +30,12 @@ case $level in
 esac
 bench=scan_${level}_tb
 
-# Check the inputs
+# Check the inputs. The SRAM model is the 256x64 macro's unless SRAM_MODEL
+# names another, such as the 32-bit memory derivative's.
 [ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
 [ -n "${CELL_MODELS:-}" ] || fail "CELL_MODELS is not set"
-for file in "${netlists[@]}" $CELL_MODELS tests/scan/clock_gate_cells.sv tb/models/fakeram_256x64.sv \
+SRAM_MODEL=${SRAM_MODEL:-tb/models/fakeram_256x64.sv}
+for file in "${netlists[@]}" $CELL_MODELS tests/scan/clock_gate_cells.sv "$SRAM_MODEL" \
     tests/scan/scan_shift_check.sv tests/scan/$bench.sv; do
   [ -s "$file" ] || fail "missing input $file"
 done
@@ -51,7 +53,7 @@ trace_status=${PIPESTATUS[0]}
 {
   printf '%s\n' $CELL_MODELS
   echo tests/scan/clock_gate_cells.sv
-  echo tb/models/fakeram_256x64.sv
+  echo "$SRAM_MODEL"
   printf '%s\n' "${netlists[@]}"
   echo tests/scan/scan_shift_check.sv
   echo tests/scan/$bench.sv
