@@ -20,3 +20,16 @@ export REPAIR_DONT_USE_CELLS = $(filter-out *xp*_ASAP7*,$(LEVEL_DONT_USE_CELLS))
   NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2*xp*_ASAP7* \
   XOR2*xp*_ASAP7* HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
 
+
+# Give the clk tree's trunk BUFx16f from the root down to the leaves of the
+# ungated branches and to the leaf that drives the spine's root gate. With
+# the derivative engine's views the builder sized that trunk with BUFx4 and
+# held the spine's registers near 591 ps at SS against release 1.2's 502 ps;
+# the chip's tree was balanced to release 1.2's arrival at the port
+# registers (plan, section 32-bit memory derivative). The leaf that drives the
+# root gate keeps its cell, so that the engines, which the balance can only
+# delay, stay earlier than the spine (runs WC1 and WT4 to WT10).
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_TRUNK_LEVELS = 2
+export CLOCK_TRUNK_TO_GATE = 1
+export CLOCK_ROOT_GATE = u_spine.u_clk_gate.u_icg

@@ -121,6 +121,61 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
   -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW)
 estimate_parasitics -placement
 
+# Where the level names a trunk cell, give the clk tree's first levels below
+# its root that cell. The builder can size the trunk down the spine with its
+# smallest buffers, which holds every sink of the tree late by the same time.
+if {[info exists ::env(CLOCK_TRUNK_BUFFER)] && $::env(CLOCK_TRUNK_BUFFER) ne ""} {
+  set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set level_nets {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend level_nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  for {set level 1} {$level <= $::env(CLOCK_TRUNK_LEVELS)} {incr level} {
+    set next {}
+    foreach net $level_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        puts "cluster_clock_tree: trunk level $level [$inst getName] [[$inst getMaster] getName] to $::env(CLOCK_TRUNK_BUFFER)"
+        $inst swapMaster $trunk_master
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set level_nets $next
+  }
+  # And the buffers from there down to the leaf that drives the root gate,
+  # where the level asks. The leaf keeps its cell, so that the spine stays
+  # a little later than the engines, which the balance below can only delay.
+  if {[info exists ::env(CLOCK_TRUNK_TO_GATE)] && $::env(CLOCK_TRUNK_TO_GATE)} {
+    set port_net [[$block findBTerm clk] getNet]
+    set net [[[$block findInst $::env(CLOCK_ROOT_GATE)] findITerm CLK] getNet]
+    set leaf 1
+    while {$net ne "NULL" && $net ne $port_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set input_net [[$inst findITerm A] getNet]
+      if {![string match BUF* [[$inst getMaster] getName]] || $input_net eq $port_net} {
+        break
+      }
+      if {$leaf} {
+        set leaf 0
+      } elseif {[[$inst getMaster] getName] ne $::env(CLOCK_TRUNK_BUFFER)} {
+        puts "cluster_clock_tree: trunk to the root gate [$inst getName] [[$inst getMaster] getName] to $::env(CLOCK_TRUNK_BUFFER)"
+        $inst swapMaster $trunk_master
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Buffer a port net that the builder left bare, because sign-off asks for a
 # built tree on every clock
 foreach clock {clk pclk} {
