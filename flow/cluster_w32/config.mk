@@ -33,3 +33,9 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 export CLOCK_TRUNK_LEVELS = 2
 export CLOCK_TRUNK_TO_GATE = 1
 export CLOCK_ROOT_GATE = u_spine.u_clk_gate.u_icg
+
+# Count and repair the slew on the nets of the ports that the constraints
+# hold constant, which sign-off checks too. The timing repair leaves a
+# BUFx2 near the test_mode pin that drives the branches up the spine, about
+# 200 µm of wire (run WC2).
+export LIMITS_FREE_PORTS = test_mode scan_en

@@ -19,6 +19,32 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Ports that the constraints hold constant by case analysis carry no slew
+# in the timer, but sign-off checks the slew on their nets too. A level can
+# name them in LIMITS_FREE_PORTS, and the limits are then counted and
+# repaired with their case analysis lifted.
+set free_ports [expr {[info exists ::env(LIMITS_FREE_PORTS)] ? $::env(LIMITS_FREE_PORTS) : {}}]
+set case_values [dict create]
+foreach name $free_ports {
+  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $name]]]
+  if {$value ni {0 1}} {
+    error "eco: $name is not held constant by the constraints"
+  }
+  dict set case_values $name $value
+}
+
+proc free_case_ports {} {
+  foreach name [dict keys $::case_values] {
+    unset_case_analysis [get_ports $name]
+  }
+}
+
+proc hold_case_ports {} {
+  dict for {name value} $::case_values {
+    set_case_analysis $value [get_ports $name]
+  }
+}
+
 proc is_filler {master} {
   set name [$master getName]
   expr {[string match FILL* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]}
@@ -41,8 +67,12 @@ proc report_eco {label} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
       -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${label}_${corner}_hold.rpt
   }
+  free_case_ports
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::env(REPORTS_DIR)/5_4_eco_${label}_limits.rpt
+  set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  hold_case_ports
 
   set cells 0
   set hold 0
@@ -60,8 +90,8 @@ proc report_eco {label} {
   set figures [dict create \
     setup_slow [worst_slack -max -corner slow] setup_fast [worst_slack -max -corner fast] \
     hold_slow [worst_slack -min -corner slow] hold_fast [worst_slack -min -corner fast] \
-    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count] cells $cells hold_cells $hold]
+    slew [lindex $limits 0] cap [lindex $limits 1] fanout [lindex $limits 2] \
+    cells $cells hold_cells $hold]
   puts [format "eco: %s setup WNS %.1f TNS %.1f (slow) WNS %.1f (fast); hold WNS %.1f (slow) WNS %.1f TNS %.1f (fast)" \
     $label [dict get $figures setup_slow] [total_negative_slack -max -corner slow] \
     [dict get $figures setup_fast] [dict get $figures hold_slow] \
@@ -109,7 +139,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set slew_margin [expr {[info exists ::env(LIMITS_SLEW_MARGIN)] ? $::env(LIMITS_SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(LIMITS_CAP_MARGIN)] ? $::env(LIMITS_CAP_MARGIN) : 0}]
+free_case_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_case_ports
 set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
 if {[worst_slack -max -corner slow] < 0 || [worst_slack -max -corner fast] < 0} {
