@@ -466,6 +466,13 @@ images:
 	  IMAGE_WIDTH=300 $(IMAGE_RUN) scripts/readme_image.tcl
 	LEFS="$(call IMAGE_LEFS,cluster_1ghz)" DEF=build/cluster_1ghz/final.def IMAGE=doc/images/cluster_1ghz_final.png \
 	  IMAGE_WIDTH=400 $(IMAGE_RUN) scripts/readme_image.tcl
+	$(MAKE) engine-w32 derivative
+	LEFS="$(call IMAGE_LEFS,engine_w32)" DEF=build/engine_w32/placed.def IMAGE=doc/images/engine_w32_floorplan.png \
+	  IMAGE_WIDTH=600 $(IMAGE_RUN) scripts/readme_image.tcl
+	LEFS="$(call IMAGE_LEFS,engine_w32)" DEF=build/engine_w32/final.def IMAGE=doc/images/engine_w32_final.png \
+	  IMAGE_WIDTH=300 $(IMAGE_RUN) scripts/readme_image.tcl
+	LEFS="$(call IMAGE_LEFS,cluster_w32)" DEF=build/cluster_w32/final.def IMAGE=doc/images/cluster_w32_final.png \
+	  IMAGE_WIDTH=400 $(IMAGE_RUN) scripts/readme_image.tcl
 
 clean:
 	rm -rf build/engine build/cluster build/cluster_eco build/engine_1ghz build/cluster_1ghz build/engine_w32 \

@@ -64,6 +64,27 @@ cluster_eco,setup_slack_ns,0.186966
 cluster_eco,synth_cells,8547
 cluster_eco,timed_endpoints,15664
 cluster_eco,wire_length_um,137396
+cluster_w32,bench_candidates_per_kcycle,1000
+cluster_w32,bench_cycles,26479
+cluster_w32,bench_idle_end_ns,31134
+cluster_w32,bench_idle_start_ns,27606
+cluster_w32,bench_latency_cycles,16
+cluster_w32,bench_load_end_ns,27582
+cluster_w32,bench_load_start_ns,18174
+cluster_w32,bench_random_candidates_per_kcycle,717
+cluster_w32,cell_area_um2,2014.58
+cluster_w32,core_area_um2,6566.25
+cluster_w32,die_area_um2,76961.4
+cluster_w32,excepted_endpoints,836
+cluster_w32,exceptions,16
+cluster_w32,hold_slack_ns,0.014275
+cluster_w32,max_delays_ns,1.176
+cluster_w32,period_ns,1.176
+cluster_w32,power_mw,163.207
+cluster_w32,setup_slack_ns,0.159875
+cluster_w32,synth_cells,8572
+cluster_w32,timed_endpoints,15664
+cluster_w32,wire_length_um,146075
 engine,bench_candidates_per_kcycle,1000
 engine,bench_cycles,26479
 engine,bench_idle_end_ns,31134
@@ -106,3 +127,23 @@ engine_1ghz,synth_cells,21598
 engine_1ghz,timed_endpoints,24048
 engine_1ghz,tree_power_mw,0.338206
 engine_1ghz,wire_length_um,232242
+engine_w32,bench_candidates_per_kcycle,1000
+engine_w32,bench_cycles,26479
+engine_w32,bench_idle_end_ns,31134
+engine_w32,bench_idle_start_ns,27606
+engine_w32,bench_latency_cycles,16
+engine_w32,bench_load_end_ns,27582
+engine_w32,bench_load_start_ns,18174
+engine_w32,bench_random_candidates_per_kcycle,717
+engine_w32,cell_area_um2,4155.52
+engine_w32,core_area_um2,16608.6
+engine_w32,die_area_um2,16890.5
+engine_w32,excepted_endpoints,0
+engine_w32,exceptions,4
+engine_w32,hold_slack_ns,0.014699
+engine_w32,period_ns,1.176
+engine_w32,power_mw,40.5129
+engine_w32,setup_slack_ns,0.025259
+engine_w32,synth_cells,20372
+engine_w32,timed_endpoints,24192
+engine_w32,wire_length_um,244859
