@@ -162,11 +162,12 @@ bank-lag-fails:
 	grep -q '^bank_clock_lag: FAIL .* lags its registers by' build/faults/bank_lag.log
 	@echo "bank-lag-fails: the check failed on a limit of 0 ps, as it must"
 
-# Mean clock arrival at the derivative top's port registers against release
-# 1.2's (473, 336 and 257 ps after the clk pin at SS, TT and FF, run C13),
-# within 25 ps, from the log of its hand-off constraints, and the same check
-# against a reference 60 ps later, which must fail
-ARRIVAL_REFERENCE = 473 336 257
+# Mean clock arrival at the derivative top's clk registers, which places the
+# reference pin of the port budgets, against release 1.2's top after the ECO
+# (469.47, 331.98 and 253.14 ps after the clk pin at SS, TT and FF, run P6),
+# within 25 ps, both from the logs of the hand-off constraints, and the same
+# check against a reference 60 ps later, which must fail
+ARRIVAL_REFERENCE = 469.47 331.98 253.14
 ARRIVAL_CHECK = python3 scripts/check_arrival.py build/cluster_w32/standalone/func.log
 
 arrival: handoff
@@ -174,7 +175,7 @@ arrival: handoff
 
 arrival-fails: handoff
 	@mkdir -p build/faults
-	if $(ARRIVAL_CHECK) --reference $(foreach value,$(ARRIVAL_REFERENCE),$$(($(value) + 60))) \
+	if $(ARRIVAL_CHECK) --reference $$(echo $(ARRIVAL_REFERENCE) | awk '{ print $$1 + 60, $$2 + 60, $$3 + 60 }') \
 	    > build/faults/arrival.log; then \
 	  echo "arrival-fails: FAIL the check passed a reference 60 ps later"; exit 1; fi
 	grep -q '^check_arrival: FAIL 3 corners' build/faults/arrival.log
