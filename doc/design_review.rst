@@ -289,7 +289,7 @@ Findings
      - Release 1.4's tree settings, which the plan took, moved the mean clock arrival at the cluster's port registers from 473, 336 and 257 ps to 560, 392 and 296 ps at SS, TT and FF. A chip tree balanced to release 1.2 would lose up to 87 ps at SS on the result links and up to 39 ps of hold at FF on the candidate inputs, so the derivative would not be a drop-in, for a saving of about 0.5 mW of 164 mW.
      - major
      - The derivative keeps release 1.2's trees in the engine and the spine, and takes only the repairs without SLVT, threshold recovery, the tree-order scan walk and the RVT delay cells. Its mean arrival at the port registers must stay within 25 ps of release 1.2's at each corner.
-     - make handoff RELEASE=1.5: the arrival at the port registers at SS, TT and FF against release 1.2's, with a run that must fail. Flat timing of the cluster's ports (make flat-timing TOP=cluster_w32).
+     - make arrival TOP=cluster_w32: the mean clk arrival over the top's registers at SS, TT and FF against release 1.2's top after the ECO, from both hand-offs, with make arrival-fails, which must fail. Flat timing of the cluster's ports (make flat-timing TOP=cluster_w32).
    * - W4
      - The macros were clocked 15 to 35 ps after their registers in the first runs, against 14 to 23 ps in release 1.2, and with release 1.4's trees the skew over both levels had already reached 74.6 ps, so the margin to 100 ps would shrink. The lag was measured before routing and under settings that the plan then changed.
      - major

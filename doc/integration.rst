@@ -289,9 +289,9 @@ The spine side uses far less than its 650 ps share of the cycle: the boundary ke
 Hand-off files
 --------------
 
-``make handoff RELEASE=1.2`` builds the views of the engine and of the top of release 1.2, after the STATUS.IDLE ECO, and collects them under build/handoff/1.2, one folder for each level. ``make handoff RELEASE=1.1`` collects release 1.1's set, with the top before the ECO, under build/handoff/1.1, and ``make handoff`` alone collects release 1.3, the 1.0 GHz grade (section The 1.0 GHz grade). It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's, then the ECO's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
+``make handoff RELEASE=1.2`` builds the views of the engine and of the top of release 1.2, after the STATUS.IDLE ECO, and collects them under build/handoff/1.2, one folder for each level. ``make handoff RELEASE=1.1`` collects release 1.1's set, with the top before the ECO, under build/handoff/1.1, ``make handoff`` alone collects release 1.4, the 1.0 GHz grade (section The 1.0 GHz grade), and ``make handoff RELEASE=1.5`` the 32-bit memory derivative (section The 32-bit memory derivative). It runs the same stages as ``make signoff`` (the engine's ``final`` and ``views``, then the top's, then the ECO's), so after a sign-off run it only collects. It then checks the set against its list of files, and fails if a file is missing or empty, is not the view of its level or corner, or if the top's GDS holds the engines as empty cells.
 
-In the table, ``<level>`` is ``engine`` or ``cluster``, and ``<build>`` is the level's build folder: ``engine``, and for the top ``cluster_eco`` in release 1.2 or ``cluster`` in release 1.1, whose flow is ``LEVEL=cluster_eco`` through ``make eco``. In release 1.3 they are ``engine_1ghz`` and ``cluster_1ghz``. Every file lands in build/handoff/<release>/<level>/.
+In the table, ``<level>`` is ``engine`` or ``cluster``, and ``<build>`` is the level's build folder: ``engine``, and for the top ``cluster_eco`` in release 1.2 or ``cluster`` in release 1.1, whose flow is ``LEVEL=cluster_eco`` through ``make eco``. In releases 1.3 and 1.4 they are ``engine_1ghz`` and ``cluster_1ghz``, and in release 1.5 ``engine_w32`` and ``cluster_w32``. Every file lands in build/handoff/<release>/<level>/.
 
 ===========================  ==========================================================  ====================================
 File                         Built by                                                    Copied from
@@ -380,6 +380,76 @@ top     pclk   ``u_spine.u_apb.apb_prdata[21]``                          180.58 
 ======  =====  ========================================================  ===============  ===============  ===============
 
 The grade's power, drop and idle figures are in the README and in the grade's run records. Both levels' own drops summed stay within 3% per rail (2.320% on VDD and 1.529% on VSS, runs GE3 and GC4), with every SRAM taken at 2.95 mW. At full load the grade's standard cells draw 20.29 mW at 1000 ps and 1.14 mW idle (5.60%).
+
+The 32-bit memory derivative
+----------------------------
+
+Release 1.5 is a derivative of release 1.2's cluster for a chip whose memory source offers only 32-bit words. Each 256x64 bank of the engine is built from two ``fakeram7_256x32`` macros that share the bank's address, enable and write enable, one for each half of the word, so an engine holds 16 macros and the cluster 64. The function is release 1.2's, STATUS.IDLE included, the clocks, budgets, scan and test modes are release 1.2's, and everything above holds for the derivative except the figures in this section. The plan, section 32-bit memory derivative, gives the floorplan and clock plan, and the run record 32-bit memory derivative the runs.
+
+The derivative is a drop-in for release 1.2's slot. The die, the engines' places and orientations, and every pin of both levels are release 1.2's: ``make check-floorplan TOP=cluster_w32`` compares the names, layers and shapes of the engine's 221 pins and the cluster's 205 pins, in the DEF and in the abstract, with release 1.2's placed levels, and ``make check-floorplan-pins-fails`` shows it failing on a moved pin. Your chip needs the LEF and the Liberty view of the 256x32 macro in place of the 256x64 one, because the engine's GDS holds the macros as empty cells, as before.
+
+The mean clock arrival at the cluster's port registers stays within 10 ps of release 1.2's, so a chip tree balanced to release 1.2's cluster serves the derivative too. ``make arrival`` checks the mean arrival over the top's clk registers, which places the budgets' reference pin, against release 1.2's top after the ECO, from the logs of both hand-offs: 465.2, 335.6 and 261.6 ps at SS, TT and FF against 469.5, 332.0 and 253.1 ps, within its bound of 25 ps. ``make arrival-fails`` shows it failing when the reference is moved by 60 ps.
+
+======  ==================  ==================  ==================  ==================
+Corner  clk, release 1.2    clk, derivative     pclk, release 1.2   pclk, derivative
+======  ==================  ==================  ==================  ==================
+SS      473.4 ps            470.5 ps            176.9 ps            179.1 ps
+TT      336.1 ps            340.8 ps            126.6 ps            127.9 ps
+FF      257.1 ps            266.5 ps            97.9 ps             98.6 ps
+======  ==================  ==================  ==================  ==================
+
+The figures are the sign-off's mean arrival at the port registers (run P6 for release 1.2's top after the ECO, run WC4 for the derivative). The port skew over the cluster's 85 clk port registers is 16.9 ps at SS, 12.0 ps at TT and 9.0 ps at FF, against a limit of 58.8 ps.
+
+The derivative's engine reaches its registers within 6 ps of release 1.2's engine, and your tree must reach each engine's clk pin earlier than the spine's registers by these delays:
+
+======  ==================  ==================
+Corner  Release 1.2 (E19)   Derivative (WE7)
+======  ==================  ==================
+SS      304 ps              308 ps
+TT      213 ps              215 ps
+FF      162 ps              164 ps
+======  ==================  ==================
+
+The engine's port skew over its 214 port registers is 19.9 ps at SS, 14.2 ps at TT and 10.8 ps at FF, against a limit of 58.8 ps. The worst is ``u_contexts.e4_context[0]``, which its leaf clocks about 20 ps after the mean at SS. In the flat skew check of runs WE7 and WC4 the top's registers were clocked between 446.4 and 477.5 ps after the clk pin at SS, and the engines' registers and banks between 450.7 and 505.6 ps, a spread of 59.3 ps over both levels. At FF the figures were 252.6 to 268.1 ps and 249.7 to 282.6 ps, 32.9 ps. Each macro is clocked by a leaf buffer of its own, at most 19.5 ps after its bank's registers at SS and 13.1 ps at FF (``make bank-lag``).
+
+The table gives the worst flat slack, in ps, across the engine boundary of the derivative, as in the section Timing across the engine boundary (runs WE7 and WC4).
+
+=================================  ========  ========  ========  ========
+Path                               func SS   func FF   shift SS  shift FF
+=================================  ========  ========  ========  ========
+Spine to engine, setup             461.1     815.8     9285.1    9639.8
+Spine to engine, hold              212.6     95.6      212.6     95.6
+Engine to spine, setup             473.4     819.5     9297.4    9643.5
+Engine to spine, hold              204.9     92.3      204.9     92.3
+scan_in to engine, setup           186.5     433.9     5480.5    5727.9
+scan_in to engine, hold            198.5     90.5      198.5     90.5
+Engine to scan_out, setup          176.7     427.9     5470.7    5721.9
+Engine to scan_out, hold           246.9     130.7     246.9     130.7
+=================================  ========  ========  ========  ========
+
+The derivative draws more supply current than release 1.2, because the specification takes each 256x32 macro at 1.5 mW against 2.5 mW for a 256x64 one, and an engine holds twice as many. The sign-off's power at SS is 40.51 mW an engine (39.07 mW of it in the macros) and 163.21 mW for the cluster, against 29.07 mW and 117.4 mW. The drops stay within their limits on the same bump map and grid as release 1.2, but the top's drop on VDD is close to its share.
+
+==========================  ======  ==========================  ==========================
+Level                       Limit   VDD                         VSS
+==========================  ======  ==========================  ==========================
+Engine, from its M6 pins    0.5%    0.279% (1.76 mV)            0.267% (1.68 mV)
+Top, from the bumps         2.5%    2.461% (15.5 mV)            1.515% (9.54 mV)
+Both levels summed          3%      2.740%                      1.781%
+==========================  ======  ==========================  ==========================
+
+The worst node of the top lies over the north-east engine, in the M7 straps that feed its M6 pins. If your bump map gives the cluster fewer VDD bumps than the 30 of the section Bumps and IR drop, the top's drop must be checked again with it.
+
+The idle standard-cell power is 0.925 mW against 19.10 mW at full load, 4.84%, with the SRAMs left out as before (``make power TOP=cluster_w32``).
+
+The hand-off set of the derivative is built with ``make handoff RELEASE=1.5`` and collected under build/handoff/1.5, with the same 22 files, taken from build/engine_w32 and build/cluster_w32. The standalone constraints name these reference registers (runs WE7 and WC4), and in mode shift the offsets are at most 0.13 ps:
+
+======  =====  ========================================================  ===============  ===============  ===============
+Level   Clock  Reference register                                        SS (ps)          TT (ps)          FF (ps)
+======  =====  ========================================================  ===============  ===============  ===============
+engine  clk    ``u_contexts.g_context[3].words[61]``                     308.76 (308.70)  215.64 (215.60)  163.48 (163.51)
+top     clk    ``u_spine.g_engine[3].u_request.req_port[0]``             465.37 (465.22)  335.56 (335.65)  261.46 (261.57)
+top     pclk   ``u_spine.u_handshake_pclk.request_value[3]``             178.41 (178.44)  126.87 (126.89)  97.54 (97.50)
+======  =====  ========================================================  ===============  ===============  ===============
 
 Not run or not checked
 ----------------------

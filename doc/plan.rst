@@ -376,20 +376,20 @@ Engine floorplan
 
 The engine keeps release 1.2's die of 114.156 × 147.960 µm, core of 113.076 × 146.880 µm and pin order on the east edge. The banks keep their bands and order: QS0, QS1, QC0 and QC1 along the north edge and GS, GC, PS and PC along the south edge, west to east. Each bank is a pair. Its low half is mirrored so that its pins face east, its high half is placed as drawn so that its pins face west, and the channel of 8 µm between them holds the bank's address, control and data registers. Pairs stand back to back, 24.72 µm apart, as release 1.2's banks did, and the west pair sits flush with the core edge.
 
-=============================================  ======================  ======================
-Item                                           Release 1.2             Derivative
-=============================================  ======================  ======================
-Bank pitch, west to east                       24.72 µm                24.72 µm
-Channel beside a bank's pins                   8.0 µm, east of it      8.0 µm, between halves
-Rows in a channel, inside the halos            5.84 µm                 5.84 µm
-Pins facing one channel                        139                     150 (139 nets)
-Vertical tracks across a channel, M3 and M5    222 and 166             222 and 166
-Logic strip east of the bands                  14.2 µm, with a channel 14.2 µm
-Placed cells (synthesized area, µm²)           21,934 (3,933.6)        22,164 (3,933.5)
-Utilization with the macros, placed            57.5%                   57.5%
-=============================================  ======================  ======================
+=============================================  =======================  ======================
+Item                                           Release 1.2              Derivative
+=============================================  =======================  ======================
+Bank pitch, west to east                       24.72 µm                 24.72 µm
+Channel beside a bank's pins                   8.0 µm, east of it       8.0 µm, between halves
+Rows in a channel, inside the halos            5.84 µm                  5.84 µm
+Pins facing one channel                        139                      150 (139 nets)
+Vertical tracks across a channel, M3 and M5    222 and 166              222 and 166
+Logic strip east of the bands                  14.2 µm, with a channel  14.2 µm
+Placed cells (synthesized area, µm²)           21,934 (3,933.6)         22,164 (3,933.5)
+Utilization with the macros, placed            57.5%                    57.5%
+=============================================  =======================  ======================
 
-A pair faces 150 pins into one channel, 11 more than release 1.2's bank, because the address, enable, write enable and clock reach both halves. The pins of the 256x32 macro stand 0.528 µm apart, 11 M4 tracks, so pin access is easier than on the 256x64 macro with its 0.144 µm. The bank's data leave the channel on M3 and M5 toward the middle band, as before. The macros cut the rows into more segments, so the derivative takes 4,076 tap cells against 3,444. The placer's density is held to 50% over the first 10 µm of the middle band below and above each channel's mouth, where the channel's nets turn. Without that, a wide read mux settled under the mouth of QC1's channel and one M4 edge there overflowed at global route (runs WE1 and WE2), and a lower density over the whole core made it worse (run WE3).
+A pair faces 150 pins into one channel, 11 more than release 1.2's bank, because the address, enable, write enable and clock reach both halves. The pins of the 256x32 macro stand 0.528 µm apart, 11 M4 tracks, so pin access is easier than on the 256x64 macro with its 0.144 µm. The bank's data leave the channel on M3 and M5 toward the middle band, as before. The macros cut the rows into more segments, so the derivative takes 4,076 tap cells against 3,444. Global placement pads every cell by one site. Without it, the cache's wide read mux settled under the mouth of QC1's channel, where the channel's nets turn, and one M4 edge there overflowed at global route. A lower density over the whole core and a density limit at the channels' mouths only moved the overflow (runs WE1 to WE5). With the padding the tightest area of the global route is at 99% of what detailed routing can fill (run WT3).
 
 Bank access timing
 ~~~~~~~~~~~~~~~~~~
@@ -405,7 +405,7 @@ Hold at the macro's pins at FF                 50           50
 Macro clock after its bank's registers, SS     14 to 23     −1 to 9
 =============================================  ===========  ===========
 
-The read path runs from rd_out into the cache and the update units, and the write path from the bank's registers and the write data into the macro's pins. A macro clocked after its registers gives the write path that time and takes it from the read path, and hold into the macro needs 50 ps beyond it at FF, which the repairs give with delay cells on the bank inputs, as in release 1.2. The last row is the tree's estimate after CTS (runs E15 and WE5). A macro may lag its registers by at most 25 ps at SS. The run record gives the lag on the routed engine at SS and FF, and the setup slack of the read paths and the hold slack at the macros' pins from the engine's sign-off.
+The read path runs from rd_out into the cache and the update units, and the write path from the bank's registers and the write data into the macro's pins. A macro clocked after its registers gives the write path that time and takes it from the read path, and hold into the macro needs 50 ps beyond it at FF, which the repairs give with delay cells on the bank inputs, as in release 1.2. The last row is the tree's estimate after CTS (runs E15 and WE5). A macro may lag its registers by at most 25 ps at SS. On the routed engine the macros are clocked 6.8 ps before to 19.5 ps after their registers at SS, and 3.9 ps before to 13.1 ps after at FF (run WE6, ``make bank-lag``). In the engine's sign-off the worst endpoint reached from a macro's rd_out keeps +577.1 ps of setup at SS, the worst write into a macro +598.4 ps, and the worst hold at a macro's pins is +15.6 ps at FF, on a write data pin of PC's high half.
 
 Power, IR drop and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,14 +422,14 @@ Both levels summed                             3%      2.013%              2.82%
 
 The estimate scales release 1.2's drops by the current. The engine's own drop was measured on the first routed engine: 0.280% at 40.44 mW (run WE4). The sixteen macros of an engine are each crossed by one or two M5 straps of each rail at their 5.4 µm pitch, against three or four for a 256x64 macro, so each crossing carries up to twice the current. The measured drop keeps 0.22 points of the engine's share, so the engine grid stays release 1.2's. The placed level's check fails on a macro supply pin that no via of the grid reaches.
 
-The top's drop is close to its share of 2.5%, so the derivative's sign-off of the top decides whether its grid needs more metal, with each engine at its own measured power. If it does, the fix goes on the layer that holds the worst drop, for example the M7 straps over the engines and their vias to the engines' M6 pins, and keeps the top's M9 pin shapes and the bump points of release 1.2.
+The top's drop is close to its share of 2.5%, so the derivative's sign-off of the top decides whether its grid needs more metal, with each engine at its own measured power. If it does, the fix goes on the layer that holds the worst drop, for example the M7 straps over the engines and their vias to the engines' M6 pins, and keeps the top's M9 pin shapes and the bump points of release 1.2. The sign-off measured 2.461% on VDD and 1.515% on VSS at the top, with each engine at 40.51 mW, and 2.740% and 1.781% summed over both levels (runs WE7 and WC4), so release 1.2's grid stays at the top too. The worst node lies over the north-east engine, in the M7 straps that feed its M6 pins, and the VDD margin of 0.04 points is the derivative's thinnest.
 
-The idle share counts standard-cell power only. The derivative adds eight bank clock buffers an engine and the same registers, so its idle share is expected near release 1.2's 6.54%, and a little below it where threshold recovery cuts leakage.
+The idle share counts standard-cell power only. The derivative adds eight bank clock buffers an engine and the same registers, so its idle share is expected near release 1.2's 6.54%, and a little below it where threshold recovery cuts leakage. It measured 4.84% of 19.10 mW (``make power TOP=cluster_w32``, runs WE7 and WC4).
 
 Clock tree
 ~~~~~~~~~~
 
-An engine has 16 macro clock pins against 8, and the cluster 64. As in release 1.2 the macros' clock pins are taken off the tree before it is built and hung after it on leaf buffers beside their banks' registers, each macro on a buffer of its own whose cell and place are chosen so that the macro is clocked where its registers are. One buffer for both halves of a pair was tried first (run WE1) and clocked the pair 45 to 60 ps after its registers, because each macro's clock pin loads it with 25 fF. With a buffer each and release 1.2's tree, the macros are clocked 1 ps before to 9 ps after their registers (run WE5). Skew over every clk sink of both levels is held to 100 ps, measured flat.
+An engine has 16 macro clock pins against 8, and the cluster 64. As in release 1.2 the macros' clock pins are taken off the tree before it is built and hung after it on leaf buffers beside their banks' registers, each macro on a buffer of its own whose cell and place are chosen so that the macro is clocked where its registers are. One buffer for both halves of a pair was tried first (run WE1) and clocked the pair 45 to 60 ps after its registers, because each macro's clock pin loads it with 25 fF. With a buffer each and release 1.2's tree, the macros are clocked 1 ps before to 9 ps after their registers (run WE5). Skew over every clk sink of both levels is held to 100 ps, measured flat: 59.3 ps at SS and 32.9 ps at FF (runs WE7 and WC4).
 
 Settings taken from release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +439,7 @@ The derivative starts from release 1.2's settings and takes those recovery setti
 * Repairs from the engine's tree on use RVT and LVT cells only, and a recovery stage on the routed engine moves LVT and SLVT cells to a slower threshold where every path through them keeps 20 ps of setup slack. This keeps leakage, and with it the idle and SLVT shares, low.
 * At the top, the scan chains are walked in the order of the tree, and hold repair may use the RVT delay cells. These took the grade's top from 1,913 to 287 hold cells.
 
-The trees themselves stay release 1.2's. Release 1.4's tree cells and leaf slew moved the mean clock arrival at the cluster's port registers from 473, 336 and 257 ps at SS, TT and FF (run C13) to 560, 392 and 296 ps (run RC5). A chip tree balanced to release 1.2 would then lose up to 87 ps at SS on the result links, and the tree's power that they save is 0.5 mW of 164 mW. The derivative's mean arrival at the port registers must stay within 25 ps of release 1.2's at each corner, and the hand-off compares it.
+The trees themselves stay release 1.2's. Release 1.4's tree cells and leaf slew moved the mean clock arrival at the cluster's port registers from 473, 336 and 257 ps at SS, TT and FF (run C13) to 560, 392 and 296 ps (run RC5). A chip tree balanced to release 1.2 would then lose up to 87 ps at SS on the result links, and the tree's power that they save is 0.5 mW of 164 mW. The derivative's mean clock arrival over the top's clk registers, which places the reference pin of the port budgets, must stay within 25 ps of release 1.2's at each corner, and ``make arrival`` compares the two hand-offs. With the derivative engine's views, the top's tree builder sized the clk trunk down the spine with BUFx4 and held the spine's registers near 591 ps at SS against release 1.2's 502 ps (run WC1), although the engine's insertion is release 1.2's within 4 ps. The same top built on release 1.2's engine views came out at 509 ps (trial WT5), so the difference lies in how the builder sized the trunk, not in the derivative's logic. The derivative's top therefore gives the trunk BUFx16f from the root down to the leaves of the ungated branches and to the leaf that drives the spine's root gate, which takes the spine's registers to 499 ps at the tree's estimate (run WC2). That leaf keeps its cell, so the engines stay a little earlier than the spine, and the script's balance, which can only delay an engine, brings them within 10.8 ps.
 
 Budgets and insertion
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,66 @@
 Carson-TM release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 4cf58a2, built from commit dfaf1cd: a derivative of release 1.2's cluster whose banks are each built from two ``fakeram7_256x32`` macros, for a chip whose memory source offers only 32-bit words, beside releases 1.2 and 1.4, which the same checkout still builds. One ``make signoff`` in a clean checkout of dfaf1cd (runs E19, C17 and P6 for release 1.2, GE4 and GC5 for the grade, WE7 and WC4 for the derivative) gave SIGNOFF PASS for the derivative's engine (29 checks) and top (30), and the same verdicts as release 1.4 for the other five configurations. Every own check passed on the derivative's top, with each run that must fail failing. ``make release`` passed the release bars of both derivative levels. The final DEFs of release 1.2's three levels and of the grade's two equal those of a layout-only build of da13907, and release 1.2's equal the digests recorded for the clean-checkout build of b6938af. ``make handoff RELEASE=1.5`` collects the derivative's set. Commit 4cf58a2 differs from dfaf1cd only in the arrival check's reference, which now takes release 1.2's mean over the top's clk registers from its hand-off log, like the derivative's figure, instead of its sign-off mean over the port registers, and ``make arrival`` and ``make arrival-fails`` were run again at 4cf58a2 on the same build. Later commits change only documents and run records.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- Two new configurations, ``engine_w32`` and ``cluster_w32``, each with its own constraints, design description, layout settings, build folder and sign-off configuration on the locked limits of the derivative. They are synthesized from the patched RTL with the define ``TM_BANK_256X32``, under which the bank wrapper holds ``u_macro_lo`` and ``u_macro_hi`` in place of ``u_macro``. The netlists of the other levels do not change.
+- The engine keeps release 1.2's outline, pins, bank bands and grid. Each bank is a pair of macros with its pins facing an 8 µm channel between the halves, each macro has a clock leaf buffer of its own, and global placement pads every cell by one site, which cleared the one overflowing edge below QC1's channel. From release 1.4 it takes the repairs without SLVT and threshold recovery, and keeps release 1.2's trees.
+- The top keeps release 1.2's outline, pins, grid and trees. Its clk trunk is built from BUFx16f down to the leaves of the ungated branches and to the leaf of the spine's root gate, which holds the clock arrival at its pins to release 1.2's. It walks its scan chains in the order of its tree and pads hold with the RVT delay cells, as the grade's top does.
+- The routed ECO counts and repairs slew and capacitance with the case analysis of test_mode and scan_en lifted on the derivative's top, because sign-off checks those nets too.
+- Own checks for the derivative: the bank pairs and release 1.2's pin shapes in the floorplan check, the bank clock lag (``make bank-lag``), the clock arrival against release 1.2's top (``make arrival``), each with a run that must fail, and a placed check that fails on a macro supply pin that no via reaches. The simulation model of the 256x32 macro has a unit test that fails on the kit model's write behaviour.
+- Design review rows W1 to W6 cover the plan. ``make signoff`` runs the derivative after the grade in its second half, ``make release`` takes seven configurations, and continuous integration adds the derivative's lock, design and bench checks, its engine through global placement with the early sign-off, and the equivalence of its placed netlist.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =====================  =====================  =====================
+Target                                         Limit                  Release 1.2            Derivative
+=============================================  =====================  =====================  =====================
+Main clock, engine (SS)                        1176 ps                setup +50.8 ps         setup +25.3 ps
+Main clock, top (SS)                           1176 ps                setup +187.0 ps        setup +159.9 ps
+Hold at FF, engine and top                     ≥ 0                    +15.0 ps, +13.4 ps     +14.7 ps, +14.3 ps
+Flat timing, both levels, both modes           ≥ 0                    setup +44.9 ps         setup +17.8 ps
+Flat hold, SS and FF                           ≥ 0                    +33.7 ps, +15.1 ps     +36.1 ps, +15.2 ps
+Skew over both levels                          100 ps                 55.5 ps at SS          59.3 ps at SS
+Mean clk arrival, top's registers (ps)         release 1.2's ± 25     469.5, 332.0, 253.1    465.2, 335.6, 261.6
+Mean clk arrival, port registers (ps)          recorded               473.4, 336.1, 257.1    470.5, 340.8, 266.5
+Idle standard-cell power                       15% of full load       6.54%                  4.84%
+Full-load standard-cell power                  recorded               18.92 mW               19.10 mW
+SLVT share                                     25% of cells           3.95%                  0.65%
+Power at SS, engine and cluster                recorded               29.07, 117.4 mW        40.51, 163.21 mW
+Static IR drop, engine                         0.5%                   0.25%                  0.28%
+Static IR drop, top (VDD)                      2.5%                   1.77%                  2.46%
+Static IR drop, both levels summed             3% per rail            VDD 2.01%, VSS 1.33%   VDD 2.74%, VSS 1.78%
+Engine cells, synthesized                      about 22,000           20,371                 20,372
+Cell area, engine and top                      recorded               4,126.69, 2,062.43     4,155.52, 2,014.58
+Latency without contention                     18 cycles              16                     16
+Throughput, ports rotating                     1,000 per 1,000        1,000                  1,000
+Engine mutants caught                          26 of 30               26 of 30               26 of 30
+Top mutants caught                             26 of 30               28 of 30               28 of 30
+=============================================  =====================  =====================  =====================
+
+The hand-off set of release 1.5 (``make handoff RELEASE=1.5``) holds the same 22 files as release 1.2's, taken from build/engine_w32 and build/cluster_w32, under build/handoff/1.5. The abstracts of both levels have release 1.2's size and pin shapes. The chip needs the 256x32 macro's LEF and Liberty view in place of the 256x64 one.
+
+Known limits
+~~~~~~~~~~~~
+
+- The top's static drop on VDD is 2.461% against its share of 2.5%, with the derivative's 64 macros taken at the specification's estimate of 1.5 mW each. A bump map with fewer VDD bumps than release 1.2's, or a higher macro power in the memory source's own views, would need more metal in the top's grid over the engines, which was not built.
+- The 256x32 macro, like the 256x64 one, has typical-only views, so its timing at SS and FF rests on a 10% derate and its power is an estimate.
+- Hold at the macros' write pins keeps +15.6 ps at FF, and the worst flat setup is +17.8 ps, inside an engine.
+- The limits of release 1.2 below hold for the derivative too.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The items of release 1.2 below, except those of its ECO, hold for the derivative.
+- The derivative's views were not timed against a chip's clock tree.
+
 Release 1.4
 -----------
 

@@ -666,3 +666,179 @@ Each row is one run of a level's flow that decided something. Setup and hold are
      - 0
      - 1,980
      - closure.rst
+   * - WE1
+     - working tree before 5da9e11
+     - engine_w32, one clock buffer a bank pair, release 1.4's trees
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 (104%)
+     - not run
+     - n/a
+     - derivative_w32.rst
+   * - WE2
+     - working tree before 5da9e11
+     - engine_w32, a clock buffer a macro, release 1.4's trees
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 (106%)
+     - not run
+     - n/a
+     - derivative_w32.rst
+   * - WE3
+     - working tree before 5da9e11
+     - engine_w32 as WE2, placement density 0.60
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6 (110%)
+     - not run
+     - n/a
+     - derivative_w32.rst
+   * - WE4
+     - working tree before 5da9e11
+     - engine_w32 as WE2, density 50% at the channels' mouths
+     - GDS, sign-off power, ir and slack
+     - +19.1 (sign-off, SS)
+     - 0
+     - +14.1 (sign-off, FF)
+     - 0 (109%)
+     - 0
+     - n/a
+     - derivative_w32.rst
+   * - WE5
+     - working tree before 5da9e11
+     - engine_w32, release 1.2's trees, density at the mouths
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1
+     - not run
+     - n/a
+     - derivative_w32.rst
+   * - WE6
+     - 5da9e11
+     - engine_w32, release 1.2's trees, one site of padding, 8 threads
+     - full sign-off, PASS (28 checks); record written
+     - +25.3 (sign-off, SS)
+     - 0
+     - +14.7 (sign-off, FF)
+     - 0 (99%)
+     - 0
+     - 4,156
+     - derivative_w32.rst
+   * - WC1
+     - 5da9e11
+     - cluster_w32 on WE4's views
+     - full sign-off: levels (WE4 unsigned) and record fail; clock arrival 93 ps late at SS
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - n/a
+     - derivative_w32.rst
+   * - WC2
+     - 545f6cb
+     - cluster_w32 on WE6's views, BUFx16f trunk
+     - full sign-off: electrical fails (slew on the test_mode net)
+     - +159.9 (sign-off, SS)
+     - 0
+     - +14.3 (sign-off, FF)
+     - 0
+     - 0
+     - 2,015
+     - derivative_w32.rst
+   * - WC3
+     - 6176acd
+     - cluster_w32 as WC2, limits repaired with test_mode and scan_en free
+     - full sign-off: every check but levels (engine signed off elsewhere); record written
+     - +159.9 (sign-off, SS)
+     - 0
+     - +14.3 (sign-off, FF)
+     - 0
+     - 0
+     - 2,015
+     - derivative_w32.rst
+   * - E19
+     - dfaf1cd
+     - engine, clean checkout, make signoff, release 1.5
+     - full sign-off, PASS; release PASS; final DEF equal to da13907's build
+     - +50.8 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,127
+     - closure.rst
+   * - C17
+     - dfaf1cd
+     - cluster, clean checkout, make signoff, release 1.5
+     - full sign-off, PASS; release PASS; final DEF equal to da13907's build
+     - +187.3 (sign-off, SS)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,059
+     - closure.rst
+   * - P6
+     - dfaf1cd
+     - cluster_eco, clean checkout, make signoff, release 1.5
+     - patch stage, full sign-off, PASS, own checks; release PASS; final DEF equal to da13907's build
+     - +187.0 (sign-off, SS)
+     - 0
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0
+     - 2,062
+     - closure.rst
+   * - GE4
+     - dfaf1cd
+     - engine_1ghz, clean checkout, make signoff, release 1.5
+     - full sign-off, PASS; release PASS; final DEF equal to da13907's build
+     - +24.2 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 0
+     - 0
+     - 4,201
+     - closure.rst
+   * - GC5
+     - dfaf1cd
+     - cluster_1ghz, clean checkout, make signoff, release 1.5
+     - full sign-off, OPEN (power goal listed); release FAIL on the goal; own checks but the full-load bound; final DEF equal to da13907's build
+     - +23.7 (sign-off, SS)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 1,980
+     - closure.rst
+   * - WE7
+     - dfaf1cd
+     - engine_w32, clean checkout, make signoff, release 1.5
+     - full sign-off, PASS; release PASS; final DEF equal to WE6's
+     - +25.3 (sign-off, SS)
+     - 0
+     - +14.7 (sign-off, FF)
+     - 0
+     - 0
+     - 4,156
+     - closure.rst
+   * - WC4
+     - dfaf1cd
+     - cluster_w32, clean checkout, make signoff, release 1.5
+     - full sign-off, PASS; release PASS; own checks; final DEF equal to WC3's
+     - +159.9 (sign-off, SS)
+     - 0
+     - +14.3 (sign-off, FF)
+     - 0
+     - 0
+     - 2,015
+     - closure.rst

@@ -170,6 +170,65 @@ They took 25, 43 and 44 minutes. Once ``make signoff`` had ended, ``make -j3 rel
 
 Nothing is open under the release bars, so signoff/pending is empty.
 
+Release 1.5 clean-checkout run
+------------------------------
+
+Runs E19, C17 and P6 (release 1.2's three configurations), GE4 and GC5 (the 1.0 GHz grade's two) and WE7 and WC4 (the 32-bit memory derivative's two) are one ``make signoff`` in a fresh clone of commit dfaf1cd with an empty build folder and an empty HOME, on eight threads in each of its two halves, which ran side by side. The grade's levels and then the derivative's ran in the second half. It took 126 minutes, with the release bars running beside it, at most two at a time, from its 17th minute. A first start of the same run, in a clone that had no locked limits beside it, gave the lock item as not applicable at both engines and was stopped after 17 minutes; this is the second start, with the lock in place. The verdicts came at about 16 minutes (engine), 19 (grade's engine), 54 (release 1.1's top), 56 (grade's top), 85 (top after the ECO), 89 (derivative's engine) and 116 (derivative's top)::
+
+  [850 MHz] SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [1.0 GHz] SIGNOFF PASS engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [850 MHz] SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  [1.0 GHz] SIGNOFF OPEN cluster_1ghz (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+  [850 MHz] SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  [32-bit] SIGNOFF PASS engine_w32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  [32-bit] SIGNOFF PASS cluster_w32: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff: not signed off: signoff-1ghz-or-w32 cluster_1ghz-OPEN
+
+The grade's top is open on its standard-cell power goal alone, which signoff/pending lists, and the grade's half reports the full-load bound of its own checks, the listed miss, as in release 1.4. The derivative's part passed (``signoff-w32: the derivative's levels built, signed off and checked``). The record check passed for all seven, and every recorded figure of the five earlier configurations is unchanged. The final DEFs of those five equal those of a layout-only build of da13907 on the same machine, byte for byte, and release 1.2's three have the SHA-256 digests recorded for the clean-checkout build of b6938af (6c546ab10395fc40, b3f666bb5c54e966 and 68a2b85117298f8b). The grade's are e1f384a92fcd4c87 and d8c5c7d7234e85ec. The derivative's final DEFs equal those of runs WE6 and WC3 byte for byte (1aa46fa8abc32369 and 055d8343a865832c).
+
+The own checks passed on the top after the ECO with release 1.2's figures, and on the grade's top every check passed but the full-load bound (20.291 mW against 19.80 mW). On the derivative's top every check passed and every run that must fail failed::
+
+  CHECK PASS                                   floorplan, bank pairs and release 1.2's pins, engine and top
+  flat_timing: PASS func SS, func FF, shift SS, shift FF
+  check_skew: PASS SS spread 59.3 ps over 26099 sinks, limit 100.0 ps
+  check_skew: PASS FF spread 32.9 ps over 26099 sinks, limit 100.0 ps
+  check_vt_share: PASS flat SLVT 0.65% of 106609 cells, limit 25%
+  check_ir_sum: PASS every rail at most 3% summed over both levels
+  run_scan engine: PASS, 4 chains
+  run_scan cluster: PASS, 20 chains
+  power_share: Idle share 4.84% of the workload's standard-cell power, limit 15%
+  XCHECK PASS
+  check_handoff: PASS 22 files in build/handoff/1.5
+  bank_clock_lag: slow 16 macros, largest lag 19.5 ps
+  bank_clock_lag: fast 16 macros, largest lag 13.1 ps
+  check_arrival: PASS
+
+Flat timing of the derivative gave setup +17.8 ps and hold +36.1 ps at SS, and hold +15.2 ps at FF, and the paths between the spine and the engines keep at least 461.1 ps of setup slack at SS and 90.5 ps of hold slack at FF. The summed drop was VDD 2.740% and VSS 1.781%, the SLVT share 0.65% flat (0.72% in the engine, 0.01% in the top), and 26,181 flops shift on 20 chains. Full-load standard-cell power is 19.100 mW and idle 0.925 mW.
+
+The arrival check in this run still compared the hand-off's mean over the top's clk registers with release 1.2's sign-off mean over its port registers (473, 336 and 257 ps) and passed within 7.8 ps. Commit 4cf58a2 takes release 1.2's own hand-off mean as the reference (469.47, 331.98 and 253.14 ps, from this run's P6), and ``make arrival`` and ``make arrival-fails`` were run again at that commit in the same clone::
+
+  check_arrival: ok clk slow mean arrival 465.2 ps, reference 469.5 ps, -4.2 ps (tolerance 25 ps)
+  check_arrival: ok clk typical mean arrival 335.6 ps, reference 332.0 ps, +3.7 ps (tolerance 25 ps)
+  check_arrival: ok clk fast mean arrival 261.6 ps, reference 253.1 ps, +8.4 ps (tolerance 25 ps)
+  check_arrival: PASS
+  arrival-fails: the check failed on a reference 60 ps later, as it must
+
+On the same build ``make handoff RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.4`` and ``RELEASE=1.5`` each passed the hand-off check (``check_handoff: PASS 22 files``), in 4 to 5 minutes each, after the release bars.
+
+The release bars ran on the same build, each configuration as ``make release-NAME`` on four threads once its sign-off report existed::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL cluster_1ghz (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS engine_w32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS cluster_w32: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They took 34, 36, 53, 53, 22, 40 and 35 minutes, in that order of starting. The grade's top fails the release bars on its open goal, the only failing check, and the other six pass.
+
+Continuous integration's command, ``.ci/run``, passed on a fresh clone of commit 4cf58a2 with an empty HOME in 18 minutes, while this run's release bars ran beside it.
+
 Release 1.4 clean-checkout run
 ------------------------------
 

@@ -187,3 +187,8 @@ The 1.0 GHz grade
 The grade's configurations draw their mutants from the same RTL, the patched copy, with the same locked bench. The engine_1ghz run caught 26 of 30 and 17 of 20, with the survivors of the 850 MHz engine (draws 1, 13, 14 and 31, and 103, 106 and 111 in control logic), and the cluster_1ghz run 28 of 30 and 17 of 20, with those of the top after the ECO (draws 0, 29, 92, 100 and 107) (runs GE1 and GC2). A faster netlist cannot change what a mutant of the RTL does in simulation, so no survivor is new.
 
 Draw 100, the request bit of the clk side's arrival test stuck at 1, had not been analysed. Its test is ``(state == IDLE) && request_sync && request_seen && ... && fresh``, and ``request_seen`` is ``request_sync`` one cycle later, so the mutant differs only in a cycle in which a request that is fresh, not yet answered, has just been seen to drop. The pclk side holds each request until it sees the answer with the request's sequence bit, so a fresh request drops unanswered only at a pclk reset. The clk side sees presetn through two clk flops, while the pclk side drops the request only after its own reset synchronizer, two pclk edges later. In the cycle of the drop ``presetn_sync`` is therefore already low, or, after a presetn pulse short enough to have ended by then, ``preset_settled`` is still low until the request has been seen low, and the arrival test fails either way. A clk reset clears ``request_seen``. No traffic that the interface allows therefore reaches the difference, and no bench run can catch the draw. This was reasoned from the RTL, not probed on the simulator.
+
+The 32-bit memory derivative
+----------------------------
+
+The derivative's configurations draw their mutants from the patched copy with the define ``TM_BANK_256X32``, against the same locked bench. The engine_w32 run caught 26 of 30 and 17 of 20, with the survivors of the 850 MHz engine (draws 1, 13, 14 and 31, and 103, 106 and 111), and the cluster_w32 run 28 of 30 and 17 of 20, with those of the top after the ECO (draws 0, 29, 92, 100 and 107) (runs WE6 and WC3). Two draws fell in the bank wrapper's registers, which both halves share, and both were caught. The engine's run set 16 draws aside by rule and drew others, against one in release 1.2's engine, each of them a change to a RAM's idle pins, unused reads, the order of words or scan mode. The run record of the derivative gives the details.
