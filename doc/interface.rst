@@ -114,7 +114,7 @@ Refresh
 
 For each engine a refresh walker visits every node index, so that elapsed time never reaches 2^15 ticks. A refresh operation with index i refills and caps queue i, group i mod 256 and port i mod 16 at its tick, and writes last. It checks and charges nothing. A pass is 512 operations per engine, and the walkers of all four engines run their passes together. A pass starts REFRESH_PERIOD + 1 ticks after the start of the previous one, or when the previous one ends if that is later.
 
-A refresh never changes a result, because refill adds linearly over time and the cap commutes with it. It only keeps elapsed below 2^15. A refresh takes only an even slot that no waiting candidate of its engine can use, so it never delays a candidate.
+A refresh never changes a result while the node's configuration is unchanged, because refill adds linearly over time and the cap commutes with it. It only keeps elapsed below 2^15. A refresh takes only an even slot that no waiting candidate of its engine can use, so it never delays a candidate.
 
 After a clk reset the walkers first make a restamp pass. It sets last to 0 (the tick during the pass) at every node and leaves tokens and deficit unchanged. cand_ready rises when it ends, about 1,030 cycles after the reset is released.
 
@@ -134,7 +134,8 @@ Offset  Name             Access  Domain  Fields
 0x010   TABLE_ADDR       RW      pclk    [8:0] index, [18:16] table, [21:20] engine. Reset 0
 0x014   TABLE_DATA_LO    RW      pclk    Word bits 31:0. Reset 0
 0x018   TABLE_DATA_HI    RW      pclk    Word bits 63:32. Reset 0
-0x01C   TABLE_CMD        WO      clk     [1:0] 1 read, 2 write. Reads return 0
+0x01C   TABLE_CMD        WO      clk     [1:0] 1 read, 2 write. Reads return 0 at once,
+                                         without error, also during a clk reset
 ======  ===============  ======  ======  =====================================================
 
 Unlisted bits read as 0 and are ignored on write, and a write to STATUS is ignored without an error. The table codes are 0 queue state, 1 queue configuration, 2 group state, 3 group configuration, 4 port state and 5 port configuration. An index must fit its table: 0 to 511 for queues, 0 to 255 for groups and 0 to 15 for ports.
@@ -157,7 +158,7 @@ A clk reset (rst_n low):
 
 - drops every candidate and result in flight; cand_ready and res_valid are low from the second edge after rst_n falls. No result is delivered for a dropped candidate, and whether it was charged is given below;
 - returns TICK_SHIFT, REFRESH_PERIOD, now_tick and the prescaler to their reset values, and invalidates each engine's read-modify-write cache;
-- sets STATUS.CLK_RESET (through a synchronizer), and from then every access to a clk-domain register ends at once with apb_pslverr, including one that was already waiting. A table write that was waiting may or may not have been written. STATUS.CLK_RESET rises and falls a few pclk cycles after the reset, and it stays set long enough to be seen even after a pulse shorter than one pclk cycle, so wait until it reads 0 before you access a clk-domain register;
+- sets STATUS.CLK_RESET (through a synchronizer), and from then every access to a clk-domain register ends at once with apb_pslverr, including one that was already waiting. A table write that was waiting may or may not have been written. STATUS.CLK_RESET rises and falls a few pclk cycles after the reset, and it stays set for at least two pclk cycles, so STATUS reads taken back to back see even a pulse that covers one clk edge. A poll that puts another access between its STATUS reads can miss such a pulse. Wait until the flag reads 0 before you access a clk-domain register;
 - is followed, once released, by the restamp pass, and cand_ready rises when it ends. An APB request that the clk side finds already raised when it leaves reset is not executed after the reset. If the clk side had not answered it before the reset, it answers it with an error. If it had, that answer stands and is not given again, so the access ends with its own result, or with apb_pslverr if STATUS.CLK_RESET reaches the pclk side first.
 
 A pclk reset (presetn low):
@@ -223,10 +224,20 @@ Two candidates on one queue, group or port         Processed in acceptance order
                                                    quantum, even when they are accepted in consecutive cycles.
 Candidates on different engines                    They share no node. Results still leave in acceptance order.
 A refresh and a candidate on one node              The order is free, and the result is the same either way.
-A table command and candidates of the same engine  Candidates dispatched to the engine before the command is taken come
-                                                   first, and those still waiting come after it. Because APB is
-                                                   asynchronous, which candidates fall on which side is free within a
-                                                   few cycles. Each candidate's result is that of one such order.
+A configuration write and a refresh on one node    The order is free. The new rate and burst apply from the node's last
+                                                   update, which a refresh may have made at any tick since the previous
+                                                   pass. To start the new rate from a known tick, write the node's state
+                                                   word after its configuration word: that write sets tokens and deficit
+                                                   as written and last to its own tick.
+A table command and candidates of the same engine  The clk side takes the command, and holds the engine's candidates from
+                                                   then on, between one pclk period plus three clk cycles and one pclk
+                                                   period plus four clk cycles after the APB slave takes the write of
+                                                   TABLE_CMD. In silicon it can be one clk cycle later, where a
+                                                   synchronizer resolves late, and it is later when the previous
+                                                   clk-domain access has not yet returned the handshake to idle.
+                                                   Candidates dispatched to the engine before then come first, and those
+                                                   still waiting come after it. Each candidate's result is that of one
+                                                   such order.
 A table write of a state word, then a candidate    The candidate refills from the write's tick. The write took the tick of
                                                    the oldest candidate waiting for its engine, so a candidate that waited
                                                    behind it has the same tick or a later one.
@@ -234,8 +245,10 @@ A table read of a node with updates in flight      Cannot happen: the command wa
                                                    returns the word as the last operation left it.
 TICK_SHIFT written while candidates flow           The new value applies from a cycle that the handshake decides. Ticks
                                                    already counted stay.
-res_ready held low                                 Results wait in the reorder buffer and output register. cand_ready
-                                                   drops before the 32 entries are used, and nothing is lost.
+res_ready held low                                 Results wait in the reorder buffer's 32 entries and the output
+                                                   register's two, so the cluster takes at most 34 candidates while
+                                                   res_ready is low. cand_ready drops before either could overflow,
+                                                   and nothing is lost.
 Accesses to clk-domain registers                   One at a time, because APB has one transfer in flight.
 =================================================  ======================================================================
 
