@@ -130,7 +130,7 @@ from = [
   "u_spine.u_apb.table_index",
   "u_spine.u_apb.table_data",
 ]
-reason = "the access, its sequence bit and the table address and data are held while the request is up, and the clk side takes them only once the synchronized request is seen"
+reason = "the access, its sequence bit and the table address and data are held while the request is up, and the clk side takes them only once the synchronized request is seen. A request left up by a clk reset is the exception: its access has already ended with apb_pslverr, so software may rewrite TABLE_ADDR, TABLE_DATA_LO and TABLE_DATA_HI, or start its next access, while that request is still up; the clk side captures them when it takes that request, always refuses it and uses none of the values that it captured"
 
 [[crossing]]
 scheme = "qualified"
